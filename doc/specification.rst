@@ -1,0 +1,334 @@
+Prefix result cache: specification
+==================================
+
+The prefix result cache sits in front of the external TCAM that holds the edge
+router's forwarding table. Eight identical slices each serve one 800GbE
+pipeline. A slice looks a key up in its own four-way cache and answers a hit in
+five cycles. Misses go through the shared top, which merges equal searches
+across slices, talks to the TCAM and returns fill words to the slices. Route
+updates enter at the top and invalidate what they could have changed. The block
+is built in ASAP7 at 1.25 GHz as two hardened levels, the slice (``prc_slice``,
+placed eight times) and the top (``prc_top``).
+
+What is seen at the ports and registers is in the interface description. This
+page says how the block works inside, and why it is built that way.
+
+Cached ranges
+-------------
+
+The TCAM answers a search with the result of the longest matching route and a
+range length. The range is the shortest prefix of the key that no more
+specific route overlaps, and it is never shorter than the index (24
+destination bits for IPv4, 48 for IPv6). Every key inside the range has the
+same answer, so we cache the range rather than the key. Because the range is
+never shorter than the index, every key in it maps to the same set, and because
+it is the shortest that no other route splits, two cached ranges never
+overlap.
+
+For example, with routes 10.1.0.0/16 and 10.1.2.128/25 in the table, a search
+for 10.1.2.7 returns the /16's result with length 25 (the range
+10.1.2.0/25), and a search for 10.1.3.9 returns the same result with length 24.
+
+The index prefix of a key is its VRF, its family and its first 24 or 48
+destination bits. The set is a fixed hash of the index prefix:
+
+.. code-block:: text
+
+   dest48  = family ? key[63:16] : {key[63:40], 24'h0}
+   x[63:0] = {3'b000, key[76:65], family, dest48}
+   set     = x[63:56] ^ x[55:48] ^ x[47:40] ^ x[39:32]
+           ^ x[31:24] ^ x[23:16] ^ x[15:8]  ^ x[7:0]
+
+The slices, the update engine, the reference model and the testbench all use
+this function (``prc_hash``). Neighbouring /24 prefixes of one VRF fall in
+neighbouring sets.
+
+Cache word
+----------
+
+Each way is one ``fakeram_256x128`` macro. A word holds one range in 121 of its
+128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 120
+     - valid
+     - the word holds a range
+   * - 119:43
+     - tag
+     - key with the destination bits beyond the length cleared
+   * - 42:36
+     - length
+     - range length in destination bits
+   * - 35:32
+     - epoch
+     - route epoch when the range was installed
+   * - 31:0
+     - result
+     - next hop or ECMP group pointer and class
+   * - 127:121
+     - 
+     - written as 0
+
+A way hits when it is valid, its epoch equals the current epoch, and the key
+equals the tag in the VRF, the family and the first ``length`` destination
+bits. Ranges never overlap, so two ways can hit only with equal words, and the
+lowest way is then taken. A length outside 24 to 32 (IPv4) or 48 to 64 (IPv6)
+is stored as 32 or 64, which makes the range the searched address alone.
+
+Slice
+-----
+
+A slice holds four ways and four units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - lookup pipeline
+     - request register, hash, SRAM read, four masked compares, way select
+   * - miss table
+     - ``MISS_ENTRIES`` outstanding searches with a shared pool of waiting
+       requests
+   * - writer
+     - write-slot scheduling, fills, set clears, reset and epoch sweeps, tree
+       pseudo-LRU
+   * - response merger
+     - hits in order, TCAM answers in free cycles, one response port
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - request captured in flip-flops at the port
+   * - L1
+     - hash; set index through the writer's multiplexer straight to the four
+       macros, whose own input register ends the stage
+   * - L2
+     - SRAM read; read data captured beside the macro pins
+   * - L3
+     - mask decode, four compares, valid, epoch and pending-clear checks
+   * - L4
+     - way select, pseudo-LRU update, pending-clear and epoch recheck, miss
+       dispatch to the miss table
+   * - L5
+     - response merger and output register
+
+A hit is at the port five cycles after acceptance, which leaves two of the
+seven allowed cycles for wire stages found at placement. The SRAM read costs
+218 ps clock to output in the macro's typical-only view, about 240 ps with the
+10% derate that sign-off applies to such a view, so the read data is
+registered before the compare. Putting an address register between the hash
+and the macros would cost a sixth cycle, so the hash drives the macro pins
+through the writer's multiplexer instead.
+
+Write slots
+~~~~~~~~~~~
+
+Each macro has one read-write port, and a lookup reads all four ways at one
+address, so a write takes the whole cycle. While lookups are offered, the
+scheduler gives the writer at most one cycle in 21, which keeps acceptance at
+20 in 21 (1.19 G lookups/s). With no lookup offered, the writer takes any free
+cycle. ``lkp_req_ready`` comes from a flip-flop, so the scheduler decides one
+cycle ahead. Fills, set clears and sweep writes share the slots. A miss table
+entry with answers still to send also asks for slots, because the cycle that a
+slot takes from the lookups is a free cycle at the response port (see below).
+
+A set clear never waits and is never refused. A 256-bit pending-clear map, a
+bit for each set, turns every hit in a marked set into a miss from the cycle the
+clear arrives until the set has been written invalid. L3 checks the map, and
+L4 checks it again, so a lookup that read the set before the clear arrived
+can't hit after it.
+
+Pseudo-LRU is a tree of three bits for each set, in flip-flops. A hit makes its
+way most recent at L4. A fill goes to an invalid way if the set has one, and
+otherwise to the way the tree names.
+
+Miss table
+~~~~~~~~~~
+
+There is at most one entry for an index prefix in a slice. A miss whose index
+prefix has an entry joins that entry's waiting list. Otherwise it takes a free
+entry, which sends one search to the top. Each waiting request holds its tag,
+the destination bits beyond the index (16 bits) and a late flag.
+
+The answer comes back as a fill, matched to the entry by index prefix. It
+carries the searched key, the range and the result. Waiting requests inside
+the range are answered with it. Requests outside it stay in the same entry,
+because more specific routes can split one index prefix into several ranges.
+Once the entry's fill has been written or dropped, it searches again with the
+first of them instead of retiring, so a split prefix never needs a second
+entry. An entry retires only when no request waits on it, its fill has been
+written or dropped, and every lookup that read the set before that write has
+left the pipeline.
+
+An update marks every entry it overlaps (see the update engine). A marked
+entry's answer goes to the requests that waited before the mark and is not
+installed. A lookup that joins a marked entry is flagged late. It is not
+answered from the current search, and the entry searches again for it, with the
+mark cleared, after the current answer has been handled. This keeps one search
+for each prefix in each slice, so an old answer and a new one for the same
+prefix can never be confused.
+
+A search that repeats a prefix (a split range or late requests) is flagged as a
+repeat, and the top never merges it into a search that is already open. This
+keeps a lightly loaded slice from starving another one whose key keeps landing
+outside the ranges returned.
+
+Lookups between L0 and L4 will each need an entry or a waiting slot when they
+reach L4. ``lkp_req_ready`` is therefore low unless the free entries and the
+free waiting slots each exceed the number of lookups in those stages, so an
+accepted lookup always finds room.
+
+Response merger
+~~~~~~~~~~~~~~~
+
+Hits have priority at the response port. Answers from the TCAM leave in cycles
+without a hit. Under a full hit load the only such cycles are the write slots,
+so an entry with answers to send asks for slots until it has sent them. This
+bounds the hit latency at five cycles with the port ready, and still lets every
+answer out. Hits that meet a stalled port wait in a response queue, and
+``lkp_req_ready`` falls before the queue could overflow.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - search arbiter
+     - a 2-to-1 stage in each column for its north and south slice, then a
+       4-to-1 round robin at the centre
+   * - merge table
+     - 32 outstanding TCAM searches, one per identifier, merged across slices
+       by index prefix, each with a slice mask and a no-install mark
+   * - fill return
+     - TCAM answer to merge entry, fill broadcast to the slices in its mask
+   * - route-update engine
+     - set clear or epoch change, marking, acknowledgement
+   * - registers
+     - AHB-Lite slave on ``hclk``, counters and control in the core domain
+
+A search from a slice joins an open, unmarked merge entry of the same index
+prefix unless it is a repeat. Otherwise it takes a free entry, whose number is
+the TCAM identifier. Fills, clears and epoch changes reach each slice on one
+ordered channel, which never stalls, because fills are sent only against
+credits for the slice's write queue.
+
+Route-update engine
+~~~~~~~~~~~~~~~~~~~
+
+An update whose length is at least the index length clears one set in every
+slice, the hash of its index prefix. A shorter update changes the epoch, which
+retires every line at once. Either kind marks every merge entry and every slice
+miss entry that it overlaps: same VRF and family, and equal in the first *n*
+destination bits, where *n* is the shorter of the update's length and the
+index length. A fill is dropped at its write slot if its entry has been marked
+since the fill arrived, so an answer from before an update is never written
+after it. The entry stays open until then, so the mark is still there to see.
+
+Each slice counts the hits that passed its checks before an update was applied
+there and have not yet left its response port. The engine acknowledges an
+update once every slice has applied it and each has reported its count at
+zero.
+
+The epoch is 4 bits, so a line could hit again after 16 changes. Every change
+starts a sweep in each slice that writes every set invalid through the write
+slots. The engine moves the epoch to a value only when a sweep that began after
+that value was last current has finished in every slice, and holds
+``upd_req_ready`` low until then. Routes shorter than the index are rare, so
+this costs nothing in normal service.
+
+The forwarding table is changed before the update is offered. Without that
+rule a search sent after the acknowledgement could read the old table, and no
+later update would come to remove its answer.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - core
+     - ``clk``
+     - 0.8 ns
+     - slices and all top logic but the AHB slave
+   * - fabric
+     - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - AHB-Lite slave
+
+``rst_n`` and ``hresetn`` are synchronized in their own domains through two
+flip-flops, for assertion as well as release (``prc_sync``). No flip-flop has
+an asynchronous reset, because no ASAP7 scan flip-flop has one. The core reset
+is then registered once for each column, and that register is the reset of
+the column's slices and of the ports in front of them. A port's ready and valid
+are gated by the same registered reset as the logic behind it, so both enter
+and leave reset in the same cycle and the far side never sees a handshake
+change half-way through a cycle.
+
+After the core reset each slice sweeps all 256 sets invalid before any port
+accepts a transfer, because the SRAMs power up with arbitrary contents. The
+TCAM is not reset with the block and may still owe answers. During the sweep
+``tcam_rsp_ready`` is high, every answer is discarded and no search is sent,
+and the interface requires the TCAM to deliver what it owes within those 256
+cycles, so identifiers can be reused safely.
+
+The AHB slave keeps its own synchronized copy of the core reset and answers
+accesses to core-domain registers with ERROR while it is asserted, so the
+fabric bus never waits on a held core. Control registers and counters live in
+the core domain and are reached through a request and acknowledge handshake
+across the crossing.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz. Every flip-flop is on a scan chain except the
+synchronizers. Clock gates (``ICGx1_ASAP7_75t_R`` through ``prc_clock_gate``,
+test enable on ``scan_en``) cover the miss table, the pseudo-LRU rows, the
+merge table and the pipeline stages. The slice has four chains. At the top each
+north slice's chain k continues into the south slice of the same column, and
+the top's own flip-flops form four more chains.
+
+Timing budgets
+--------------
+
+At the slow corner (SS, 0.63 V, 100 C) the usable period is about 660 ps after
+24 ps of uncertainty, flip-flop overheads and 5% OCV. In order of risk, the
+paths to watch are SRAM hold (50 ps on every macro input at every corner, about
+five buffers an input), the 77-bit compares and way select, the address path
+from the L0 register through the hash and the writer's multiplexer to four
+macros, the spine, and the ports. At a port, 320 ps outside leaves about 450
+ps from the pin to the first flip-flop and from the last flip-flop to the pin.
+
+Port budgets count from the mean clock arrival at the registers. The slice is
+built for an insertion delay of about 250 ps at the slow corner, with its port
+registers within 30 ps of its mean, and publishes that latency in its timing
+views. The top's tree delivers ``clk`` to the eight slice pins through a
+balanced trunk along the spine and delays its own registers to the same total.
+
+The TCAM and update ports are registered beside their west pins, on an early
+branch of ``clk``, because a path from the centre of the spine to a pin and
+back does not fit the 440 ps and 360 ps budgets. A buffered wire crosses the
+full width in about 300 ps at the slow corner, so one register stage at each
+slice's spine edge, one at each column stage and one at the centre suffice.
+
+Floorplan and power
+-------------------
+
+The floorplan, its derived sizes, the power grid and the split of the IR-drop
+limit between the levels are in the floorplan description.
