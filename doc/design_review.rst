@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. Cases 1 to 12 came from the first round
+and were fixed in the plan. Cases 13 to 17 came from the second round and are
+fixed in the specification and the interface description. The last column
+names the testbench run (``+test=NAME``), the protocol model or the layout run
+that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Fifteen of 16 miss entries busy, then lookups on six new prefixes back
+       to back. Ready comes from a flip-flop, so five of them reach L4 with no
+       entry or waiting slot, and are lost or stall the pipeline.
+     - high
+     - ``lkp_req_ready`` is low unless free entries and free waiting slots
+       each exceed the lookups between L0 and L4.
+     - pipeline model; run ``missfill``
+   * - 2
+     - An index prefix split into several ranges. The answer covers some
+       waiting requests, the rest need a new entry, and the table is full.
+     - high
+     - The entry keeps its outside requests and searches again with the first
+       of them once its fill is written or dropped.
+     - message model; run ``split``
+   * - 3
+     - A fill from before an update waits in the write queue while the update
+       is applied, and is written up to 20 cycles later under the new epoch.
+     - high
+     - At its write slot a fill is dropped if its entry was marked since it
+       arrived. Entries stay open until then.
+     - both models; run ``update``
+   * - 4
+     - Set clears every seven cycles against one write slot in 21 overflow a
+       short pending-clear list.
+     - high
+     - A 256-bit pending-clear map per slice. A clear never waits and is never
+       refused.
+     - run ``clears``
+   * - 5
+     - The kit's fakeram model ORs each write into the word, so sweeps and
+       clears can't clear a line and power-up X survives.
+     - medium
+     - The project's own model of ``fakeram_256x128`` in RTL and netlist
+       simulation, named as the macro's model at sign-off.
+     - every run; gate-level runs at sign-off
+   * - 6
+     - TCAM and update outputs launched at the spine centre take about 405 ps
+       to the west pin against 336 ps.
+     - high
+     - Interface registers beside the west pins on an early branch of
+       ``clk``.
+     - placed timing of the top at SS
+   * - 7
+     - A 24 um spine has about 875 M4 and M6 tracks for about 655 wires at
+       the busiest cut.
+     - high
+     - Slice drawn taller, spine about 30 um, column 2-to-1 stages, fills
+       and updates on one channel.
+     - global route of the top (not yet run)
+   * - 8
+     - Clock latency to a far slice's port registers is several hundred
+       picoseconds, so port and spine paths miss.
+     - medium
+     - Budgets from the mean arrival, slice insertion delay about 250 ps with
+       port registers within 30 ps, the top's trunk balanced to it.
+     - flat timing across both levels (not yet run)
+   * - 9
+     - An address register between the hash and the macros makes the hit six
+       cycles.
+     - medium
+     - The hash drives the macro pins through the writer's multiplexer.
+     - run ``latency``; placed timing of the slice
+   * - 10
+     - ``rst_n`` falls with requests valid. The top resets a cycle before the
+       slices, so ports accept transfers that are then lost, and an AHB access
+       waits on a held core.
+     - high
+     - Ports gated by the reset of the logic behind them (see 13). ERROR for
+       core-domain registers while the core is in reset.
+     - runs ``reset_core`` and ``reset_fabric``
+   * - 11
+     - After a core reset alone the TCAM still owes answers, identifiers are
+       reused and an old answer is installed for a new key.
+     - high
+     - During the 256-cycle sweep answers are discarded and no search is
+       sent. The TCAM must deliver what it owes within those cycles.
+     - run ``reset_core``
+   * - 12
+     - A pre-update hit waits at a stalled response port, the
+       acknowledgement is given and the old hit leaves after it.
+     - medium
+     - Each slice counts hits checked before the update and not yet taken.
+       The acknowledgement waits for every count to reach zero. L4 rechecks
+       the pending-clear map.
+     - run ``update``; message model
+   * - 13
+     - ``rst_n`` falls close to a ``clk`` edge. The synchronizer asserts at
+       once and gates ready and valid at an arbitrary point in the cycle,
+       while the TCAM side, which is not reset, is still sampling them.
+     - high
+     - ``rst_n`` is synchronized for assertion as well as release. Each port
+       is gated by the same registered reset as the logic behind it.
+     - run ``reset_core``; crossings check at sign-off
+   * - 14
+     - The user changes the TCAM after the acknowledgement. A search sent
+       between the two reads the old table and its answer is installed, and
+       no later update removes it.
+     - high
+     - The interface requires the table to be changed before the update is
+       offered, and every search after acceptance to be answered from the new
+       table.
+     - run ``update`` (the bench's TCAM keeps the rule)
+   * - 15
+     - A slice has a marked entry for a prefix and opens a second one for the
+       same prefix. The answers can't be told apart, and the older one goes
+       to a lookup accepted after the acknowledgement.
+     - high
+     - One search for an index prefix in each slice. Later requests wait in the
+       marked entry and are served by a further search.
+     - message model; run ``update``
+   * - 16
+     - A lightly loaded slice keeps opening merge entries in a split /24 and
+       another slice's key keeps joining them, so that key is never searched.
+     - medium
+     - A repeated search is never merged into an open entry.
+     - run ``split``
+   * - 17
+     - Twelve lookups wait on one range, and the TCAM answer then releases
+       twelve responses ahead of a steady stream of hits. Hit latency rises to
+       17 cycles and the acknowledgement to 21.
+     - high
+     - Hits have priority. Answers use cycles without a hit, and an entry with
+       answers to send asks for write slots, which are such cycles.
+     - run ``latency``; pipeline model
