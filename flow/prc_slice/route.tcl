@@ -1,0 +1,3 @@
+# Slice routing, not written yet
+
+error "route: this stage of prc_slice is not written yet"
