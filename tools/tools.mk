@@ -1,0 +1,53 @@
+# Tool commands for the top-level Makefile: gatesyn (synthesis), eqcheck
+# (equivalence), poppy (simulation) and laypnr (place and route)
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+LAYPNR ?= laypnr
+
+# Versions, hashed into each stage's stamp so that a new tool redoes the stage
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
+
+# The layout flow's commands
+PNR = $(LAYPNR)
+PNR_HOOKS = tools/hooks
+
+# Separators for the lists in job files
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Simulation: file list, top, seed
+simulate = $(POPPY) sim -f $1 --top $2 --seed $3
+
+# Synthesis: top, output folder, sources, SDC, black boxes, parameters
+define synthesize
+rm -rf $2/stages $2/run.json
+mkdir -p $2
+@echo "gatesyn: $1 into $2, log in $2/synth.log"
+@SYNTH_TOP='$1' SYNTH_OUT='$2' SYNTH_FILES='$3' SYNTH_SDC='$4' \
+SYNTH_BLACKBOX='$5' SYNTH_PARAMETERS='$6' \
+SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_LEFS='$(KIT_LEFS)' SYNTH_THREADS='$(THREADS)' \
+taskset -c $(CPUS) $(GATESYN) --run-record $2/run.json tools/synth.tcl > $2/synth.log 2>&1 \
+    || { tail -30 $2/synth.log; exit 1; }
+@grep -h 'FLOW-040\|PROOF-001\|SDC-00' $2/synth.log || true
+endef
+
+# Equivalence of a synthesized netlist with its RTL: top, synthesis folder,
+# sources, black boxes. eqcheck refuses paths through links and inputs in its
+# working folder, so it runs in the real folder with copies one level below.
+define prove_equivalent
+rm -rf $2/eqcheck
+mkdir -p $2/eqcheck/in
+@echo "gatesyn ref: $1, then eqcheck in $2/eqcheck"
+@$(GATESYN) ref --top $1 $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$4) \
+    -o $2/eqcheck/in/ref.v --findings $2/eqcheck/in/ref.findings $3 > $2/eqcheck/ref.log 2>&1 \
+    || { tail -30 $2/eqcheck/ref.log; exit 1; }
+cp $2/$1.v $2/eqcheck/in/
+cp -r $2/stages $2/eqcheck/in/
+@sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach library,$(SLOW_LIBS),'$(library)'))|" -e 's|@THREADS@|$(THREADS)|' \
+    tools/equiv_$1.yaml > $2/eqcheck/job.yaml
+@cd $$(realpath $2/eqcheck) && taskset -c $(CPUS) $(EQCHECK) --config job.yaml > run.log 2>&1; \
+    status=$$?; grep -h 'Verdict' run.log; exit $$status
+endef
