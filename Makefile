@@ -1,0 +1,119 @@
+# Prefix result cache: synthesis, equivalence and layout of prc_slice and prc_top
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+all: synth-slice synth-top
+
+# Cores for one job, pinned
+THREADS ?= 4
+CPUS ?= 0-3
+
+# Outline revision, A or B
+REVISION ?= A
+
+# ASAP7 views at the slow corner: three flavours of cells, then the SRAM,
+# whose Liberty counts in ns and so must come last
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
+SLOW_LIBS := $(foreach flavour,RVT LVT SLVT, \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib) \
+    $(KIT_LIB_DIR)/fakeram_256x128.lib
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(KIT_DIR)/lef/fakeram_256x128.lef
+
+include tools/tools.mk
+
+# Sources, as each level's design file lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+SLICE_RTL := $(call design_files,designs/prc_slice.json)
+TOP_RTL := $(call design_files,designs/prc_top.json)
+
+# Content stamps
+# A stage depends on a stamp that holds the hash of its inputs and settings.
+# The stamp is rewritten, and so dated anew, only when that hash changes, so a
+# touched but unchanged file redoes nothing. Inputs are also order-only
+# prerequisites, so that a missing one stops make.
+content_stamp = $(shell mkdir -p $(dir $1) && \
+    hash=$$( { sha256sum $2; echo '$3'; } 2>&1 | sha256sum | cut -c1-64) && \
+    { [ "$$(cat $1 2>/dev/null)" = "$$hash" ] || echo "$$hash" > $1; })
+
+# Miss-table size for a trial synthesis of the slice; empty keeps the RTL's own
+MISS_ENTRIES ?=
+ifeq ($(MISS_ENTRIES),)
+SLICE_SYNTH := build/prc_slice/synth
+SLICE_PARAMETERS :=
+else
+SLICE_SYNTH := build/prc_slice/synth/miss_entries_$(MISS_ENTRIES)
+SLICE_PARAMETERS := MISS_ENTRIES=$(MISS_ENTRIES)
+endif
+TOP_SYNTH := build/prc_top/synth
+
+SLICE_NETLIST := $(SLICE_SYNTH)/prc_slice.v
+TOP_NETLIST := $(TOP_SYNTH)/prc_top.v
+
+# Synthesis
+# The top is synthesized with the slice as a black box, since the slice is
+# hardened on its own and placed eight times.
+SLICE_SYNTH_INPUTS := $(SLICE_RTL) constraints/prc_slice_func.sdc tools/synth.tcl tools/tools.mk
+TOP_SYNTH_INPUTS := $(TOP_RTL) constraints/prc_top_func.sdc tools/synth.tcl tools/tools.mk
+$(call content_stamp,$(SLICE_SYNTH)/inputs.sha,$(SLICE_SYNTH_INPUTS),$(SLICE_PARAMETERS) $(SLOW_LIBS) $(TOOL_VERSIONS))
+$(call content_stamp,$(TOP_SYNTH)/inputs.sha,$(TOP_SYNTH_INPUTS),$(SLOW_LIBS) $(TOOL_VERSIONS))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH)/inputs.sha | $(SLICE_SYNTH_INPUTS)
+	$(call synthesize,prc_slice,$(SLICE_SYNTH),$(SLICE_RTL),constraints/prc_slice_func.sdc,,$(SLICE_PARAMETERS))
+	cp constraints/prc_slice_func.sdc $(SLICE_SYNTH)/prc_slice.sdc
+	cat $(SLICE_SYNTH)/summary.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha | $(TOP_SYNTH_INPUTS)
+	$(call synthesize,prc_top,$(TOP_SYNTH),$(TOP_RTL),constraints/prc_top_func.sdc,prc_slice,)
+	cp constraints/prc_top_func.sdc $(TOP_SYNTH)/prc_top.sdc
+	cat $(TOP_SYNTH)/summary.txt
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# Equivalence of each synthesized netlist with its RTL
+SLICE_EQUIV_INPUTS := $(SLICE_RTL) tools/equiv_prc_slice.yaml tools/tools.mk
+TOP_EQUIV_INPUTS := $(TOP_RTL) tools/equiv_prc_top.yaml tools/tools.mk
+$(call content_stamp,$(SLICE_SYNTH)/equiv.sha,$(SLICE_EQUIV_INPUTS),$(SLOW_LIBS) $(TOOL_VERSIONS))
+$(call content_stamp,$(TOP_SYNTH)/equiv.sha,$(TOP_EQUIV_INPUTS),$(SLOW_LIBS) $(TOOL_VERSIONS))
+
+$(SLICE_SYNTH)/equiv.passed: $(SLICE_NETLIST) $(SLICE_SYNTH)/equiv.sha | $(SLICE_EQUIV_INPUTS)
+	rm -f $@
+	$(call prove_equivalent,prc_slice,$(SLICE_SYNTH),$(SLICE_RTL),)
+	touch $@
+
+$(TOP_SYNTH)/equiv.passed: $(TOP_NETLIST) $(TOP_SYNTH)/equiv.sha | $(TOP_EQUIV_INPUTS)
+	rm -f $@
+	$(call prove_equivalent,prc_top,$(TOP_SYNTH),$(TOP_RTL),prc_slice)
+	touch $@
+
+equiv-slice: $(SLICE_SYNTH)/equiv.passed
+equiv-top: $(TOP_SYNTH)/equiv.passed
+
+# Sign-off of the constraints on each synthesized netlist
+early-slice: $(SLICE_NETLIST)
+	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early $<
+
+# Before the slice has timing views, paths into it are left out, and the run
+# says so in a note
+SLICE_VIEWS := build/prc_slice/layout/rev$(REVISION)
+early-top: $(TOP_NETLIST)
+	signoff run signoff/prc_top.toml -D revision=$(REVISION) --early $< \
+	    $(if $(wildcard $(SLICE_VIEWS)/prc_slice_tt.lib),,-D slice_lib_ss= -D slice_lib_tt= -D slice_lib_ff=)
+
+.PHONY: all synth-slice synth-top equiv-slice equiv-top early-slice early-top
+.PHONY: model bench place-slice place-top
+
+# Protocol models, testbench and layout
+include model/model.mk
+include tb/bench.mk
+include flow/flow.mk
