@@ -1,0 +1,25 @@
+// Data register behind its own clock gate
+module prc_slice_register #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire             enable,
+    input  wire             scan_en,
+    input  wire [WIDTH-1:0] d,
+    output reg  [WIDTH-1:0] q
+);
+
+    wire gated_clk;
+
+    prc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    always @(posedge gated_clk) begin
+        q <= d;
+    end
+
+endmodule
