@@ -155,6 +155,7 @@ module prc_top (
     wire [31:0]  sweep_epoch;
     wire [7:0]   cnt_hit;
     wire [7:0]   cnt_miss;
+    wire [15:0]  slice_scan_in;
     wire [31:0]  slice_scan_out;
 
     // Column registers, by column
@@ -264,7 +265,7 @@ module prc_top (
         .cnt_hit        (cnt_hit[0]),
         .cnt_miss       (cnt_miss[0]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[3:0]),
+        .scan_in        (slice_scan_in[3:0]),
         .scan_out       (slice_scan_out[3:0])
     );
 
@@ -298,7 +299,7 @@ module prc_top (
         .cnt_hit        (cnt_hit[1]),
         .cnt_miss       (cnt_miss[1]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[7:4]),
+        .scan_in        (slice_scan_in[7:4]),
         .scan_out       (slice_scan_out[7:4])
     );
 
@@ -332,7 +333,7 @@ module prc_top (
         .cnt_hit        (cnt_hit[2]),
         .cnt_miss       (cnt_miss[2]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[11:8]),
+        .scan_in        (slice_scan_in[11:8]),
         .scan_out       (slice_scan_out[11:8])
     );
 
@@ -366,7 +367,7 @@ module prc_top (
         .cnt_hit        (cnt_hit[3]),
         .cnt_miss       (cnt_miss[3]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[15:12]),
+        .scan_in        (slice_scan_in[15:12]),
         .scan_out       (slice_scan_out[15:12])
     );
 
@@ -642,7 +643,6 @@ module prc_top (
     prc_top_tcam_ports u_tcam_ports (
         .clk             (clk),
         .rst_n           (port_rst_n),
-        .scan_en         (scan_en),
         .reset_done      (reset_done),
         .search_valid    (tcam_valid),
         .search_ready    (tcam_ready),
@@ -732,10 +732,13 @@ module prc_top (
         .core_read_data (register_read_data)
     );
 
-    // Scan chains 0 to 15 leave through the south slices. The top's own chains
+    // Scan chains 0 to 15 enter through the north slices and leave through the
+    // south slices. The top's own chains
     // 16 to 19 are stitched after placement. The slice chains are gated with
-    // scan_en, so that outside shift the far columns' chain ends, about 500 um
-    // from the west pins, hold still and need no functional timing.
+    // scan_en at both ends, so that outside shift the far columns' chains,
+    // about 500 um from the west pins, hold still and need no functional
+    // timing.
+    assign slice_scan_in = scan_in[15:0] & {16{scan_en}};
     assign scan_out = {4'b0000, slice_scan_out[31:16] & {16{scan_en}}};
 
 endmodule

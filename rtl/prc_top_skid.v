@@ -5,8 +5,6 @@ module prc_top_skid #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             scan_en,
-
     input  wire             push_valid,
     output wire             push_ready,
     input  wire [WIDTH-1:0] push_data,
@@ -22,8 +20,6 @@ module prc_top_skid #(
     wire             output_free;
     wire             output_load;
     wire             skid_load;
-    wire             output_clk;
-    wire             skid_clk;
 
     assign push = push_valid && !skid_valid;
     assign output_free = !pop_valid || pop_ready;
@@ -47,31 +43,24 @@ module prc_top_skid #(
     end
 
     // A push is refused while the skid register is full, so it never meets a
-    // skid register that empties in the same cycle
-    prc_clock_gate u_output_gate (
-        .clk         (clk),
-        .enable      (output_load),
-        .test_enable (scan_en),
-        .gated_clk   (output_clk)
-    );
-
-    always @(posedge output_clk) begin
-        if (skid_valid) begin
-            pop_data <= skid_data;
-        end else begin
-            pop_data <= push_data;
+    // skid register that empties in the same cycle. Both registers load
+    // through plain enables rather than clock gates, because the enables come
+    // from the TCAM's ready pin and a gate's early clock would leave that
+    // input short of its budget.
+    always @(posedge clk) begin
+        if (output_load) begin
+            if (skid_valid) begin
+                pop_data <= skid_data;
+            end else begin
+                pop_data <= push_data;
+            end
         end
     end
 
-    prc_clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always @(posedge skid_clk) begin
-        skid_data <= push_data;
+    always @(posedge clk) begin
+        if (skid_load) begin
+            skid_data <= push_data;
+        end
     end
 
     assign push_ready = !skid_valid;

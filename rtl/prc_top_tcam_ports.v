@@ -2,7 +2,6 @@
 module prc_top_tcam_ports (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         scan_en,
     input  wire         reset_done,
 
     // Searches from the centre: identifier, key
@@ -38,7 +37,6 @@ module prc_top_tcam_ports (
     reg         response_ready;
     wire        arrival;
     wire [3:0]  held;
-    wire        answer_clk;
 
     // Neither port moves in reset. No search can reach the pins in the reset
     // sweep either, because the slices take no lookups until their sweep is done.
@@ -50,7 +48,6 @@ module prc_top_tcam_ports (
     ) u_request_skid (
         .clk        (clk),
         .rst_n      (rst_n),
-        .scan_en    (scan_en),
         .push_valid (search_valid),
         .push_ready (search_ready),
         .push_data  (search_data),
@@ -91,14 +88,9 @@ module prc_top_tcam_ports (
         end
     end
 
-    prc_clock_gate u_answer_gate (
-        .clk         (clk),
-        .enable      (arrival),
-        .test_enable (scan_en),
-        .gated_clk   (answer_clk)
-    );
-
-    always @(posedge answer_clk) begin
+    // Taken every cycle and qualified by answer_valid. An enable from the
+    // valid pin would put the pin on a clock gate's early clock.
+    always @(posedge clk) begin
         answer_data <= {tcam_rsp_id, tcam_rsp_length, tcam_rsp_result};
     end
 
