@@ -86,11 +86,10 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_out
 # rst_n and hresetn enter only through two-flop synchronizers, which take any
 # arrival time. Bound each to one core period from the pin, so that all the
 # synchronizers of one reset see it change within a cycle of each other, and
-# drop the hold check.
-set_input_delay {*}$core_outside -max 320 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric_outside -max 320 [get_ports hresetn]
-set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
+# drop the hold check. The zero input delay only names the pin's clock, so
+# that the timer counts the path as constrained; the bound ignores latency.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
