@@ -1,5 +1,6 @@
-# Floorplan, power grid, scan and placement of the slice and the top, and
-# their pictures. The tools include gives PNR and PNR_HOOKS.
+# Floorplan, power grid, scan, placement, clock tree, routing and GDS of the
+# slice and the top, and their pictures. The tools include gives PNR and
+# PNR_HOOKS.
 
 REVISION ?= A
 LAYOUT_THREADS ?= $(or $(THREADS),4)
@@ -17,8 +18,11 @@ TOP_SDC ?= constraints/prc_top_func.sdc
 
 slice_layout := build/prc_slice/layout/rev$(REVISION)
 top_layout := build/prc_top/layout/rev$(REVISION)
-slice_scripts := $(wildcard flow/common/*.tcl flow/prc_slice/*.tcl)
-top_scripts := $(wildcard flow/common/*.tcl flow/prc_top/*.tcl)
+# Scripts of the stages up to placement; each later stage depends on its own
+later_stages := cts route finish eco abstract
+later_scripts := $(foreach level,common prc_slice prc_top,$(foreach stage,$(later_stages),flow/$(level)/$(stage).tcl))
+slice_scripts := $(filter-out $(later_scripts),$(wildcard flow/common/*.tcl flow/prc_slice/*.tcl))
+top_scripts := $(filter-out $(later_scripts),$(wildcard flow/common/*.tcl flow/prc_top/*.tcl))
 
 # One stage in a session of its own: level, stage, folder, netlist, SDC and,
 # for a timing view, its corner
@@ -32,6 +36,22 @@ NETLIST=$(CURDIR)/$4 SDC_FILE=$(CURDIR)/$5 SLICE_LAYOUT=$(CURDIR)/$(slice_layout
 taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/$1/$2.tcl > $3/$2$(if $6,_$6).log 2>&1 \
     || { tail -40 $3/$2$(if $6,_$6).log; exit 1; }; \
 echo "layout: $1 $2 $(or $6,SS) took $$(( $$(date +%s) - start )) s" | tee -a $3/times.txt
+endef
+
+# GDS of a level's final DEF: folder, design, block LEF files, block GDS files.
+# The SRAM has no GDS and stays an empty cell.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+define layout_gds
+@echo "gds: $1/$2.gds, log in $1/gds.log"
+@$(KLAYOUT_PYTHON) flow/common/gds.py --def $1/$2.def --top $2 \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+        $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $3 \
+    --gds $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+    $(if $4,--blocks $4) \
+    --empty 'fakeram_*' --out $1/$2.gds > $1/gds.log 2>&1 || { tail -20 $1/gds.log; exit 1; }
+@tail -1 $1/gds.log
 endef
 
 # Picture of a DEF: folder, stage, LEF files
@@ -51,6 +71,13 @@ place-slice: $(slice_layout)/3_place.odb $(slice_layout)/3_place.png
 
 abstract-slice: $(slice_layout)/prc_slice.lef $(foreach view,ss tt ff,$(slice_layout)/prc_slice_$(view).lib)
 
+# The top takes the slice's abstract from its final, routed database.
+# SLICE_ABSTRACT_STAGE=3_place gives one from the placement, for a quick look
+# at the top before the slice is routed.
+SLICE_ABSTRACT_STAGE ?= 6_final
+slice_abstract_views := $(slice_layout)/prc_slice.lef $(foreach view,ss tt ff,$(slice_layout)/prc_slice_$(view).lib)
+$(slice_abstract_views): export ABSTRACT_STAGE := $(SLICE_ABSTRACT_STAGE)
+
 $(slice_layout)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(slice_scripts)
 	$(call layout_stage,prc_slice,floorplan,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
@@ -63,13 +90,13 @@ $(slice_layout)/3_place.odb: $(slice_layout)/2_pdn.odb
 $(slice_layout)/3_place.png: $(slice_layout)/3_place.odb flow/common/picture.tcl
 	$(call layout_picture,$(slice_layout),3_place,)
 
-$(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib &: $(slice_layout)/3_place.odb
+$(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib &: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(slice_layout)/prc_slice_tt.lib: $(slice_layout)/3_place.odb
+$(slice_layout)/prc_slice_tt.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC),TT)
 
-$(slice_layout)/prc_slice_ff.lib: $(slice_layout)/3_place.odb
+$(slice_layout)/prc_slice_ff.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC),FF)
 
 # Top, on the slice abstract of the same revision
@@ -113,10 +140,48 @@ compare-pins:
 	    $(check_environment) scripts/check_floorplan.tcl > build/prc_top/layout/compare_pins.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|info) |^check_floorplan' build/prc_top/layout/compare_pins.log; exit $$status
 
+# Clock tree, routing and the routed database's final files
+.PHONY: cts-slice route-slice finish-slice gds-slice cts-top route-top finish-top gds-top
+cts-slice: $(slice_layout)/4_cts.odb
+route-slice: $(slice_layout)/5_route.odb
+finish-slice: $(slice_layout)/6_final.odb
+gds-slice: $(slice_layout)/prc_slice.gds
+
+$(slice_layout)/4_cts.odb: $(slice_layout)/3_place.odb flow/common/cts.tcl flow/prc_slice/cts.tcl
+	$(call layout_stage,prc_slice,cts,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(slice_layout)/5_route.odb: $(slice_layout)/4_cts.odb flow/common/route.tcl flow/prc_slice/route.tcl
+	$(call layout_stage,prc_slice,route,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(slice_layout)/6_final.odb: $(slice_layout)/5_route.odb flow/common/finish.tcl flow/prc_slice/finish.tcl
+	$(call layout_stage,prc_slice,finish,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(slice_layout)/prc_slice.gds: $(slice_layout)/6_final.odb flow/common/gds.py
+	$(call layout_gds,$(slice_layout),prc_slice,,)
+
+cts-top: $(top_layout)/4_cts.odb
+route-top: $(top_layout)/5_route.odb
+finish-top: $(top_layout)/6_final.odb
+gds-top: $(top_layout)/prc_top.gds
+
+# The top's tree and repair see the slice at every corner
+$(top_layout)/4_cts.odb: $(top_layout)/3_place.odb flow/common/cts.tcl flow/prc_top/cts.tcl \
+        $(slice_layout)/prc_slice_tt.lib $(slice_layout)/prc_slice_ff.lib
+	$(call layout_stage,prc_top,cts,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+$(top_layout)/5_route.odb: $(top_layout)/4_cts.odb flow/common/route.tcl flow/prc_top/route.tcl
+	$(call layout_stage,prc_top,route,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+$(top_layout)/6_final.odb: $(top_layout)/5_route.odb flow/common/finish.tcl flow/prc_top/finish.tcl
+	$(call layout_stage,prc_top,finish,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+$(top_layout)/prc_top.gds: $(top_layout)/6_final.odb $(slice_layout)/prc_slice.gds flow/common/gds.py
+	$(call layout_gds,$(top_layout),prc_top,$(slice_layout)/prc_slice.lef,$(slice_layout)/prc_slice.gds)
+
 # Later stages, not written yet: their scripts stop with an error
-.PHONY: cts-slice route-slice eco-slice cts-top route-top eco-top
-cts-slice route-slice eco-slice: $(slice_layout)/3_place.odb
+.PHONY: eco-slice eco-top
+eco-slice: $(slice_layout)/3_place.odb
 	$(call layout_stage,prc_slice,$(@:-slice=),$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
-cts-top route-top eco-top: $(top_layout)/3_place.odb
+eco-top: $(top_layout)/3_place.odb
 	$(call layout_stage,prc_top,$(@:-top=),$(top_layout),$(TOP_NETLIST),$(TOP_SDC))

@@ -358,12 +358,47 @@ proc scan_loads {net} {
                 lappend found [list flop $inst]
             } elseif {[[$inst getMaster] isBlock] && [string match "scan_in\\\[*" $pin]} {
                 lappend found [list block $iterm]
-            } elseif {[is_repeater $inst]} {
+            } elseif {[is_repeater $inst] || [is_chain_gate $inst]} {
                 lappend queue [repeater_output $inst]
             }
         }
     }
     return $found
+}
+
+# The top holds the slice chains' ends at 0 outside shift with an AND gate,
+# whose other input must come from the scan enable tree
+proc is_chain_gate {inst} {
+    if {![string match AND2x*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::enable_nets [$iterm getNet]]} {
+            dict set ::chain_gates [$inst getName] 1
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nets of the scan enable tree: the port's net and every repeater's output
+# below it
+proc enable_tree_nets {port} {
+    set nets {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+                lappend queue [repeater_output [$iterm getInst]]
+            }
+        }
+    }
+    return $nets
 }
 
 proc flop_clock {inst} {
@@ -390,6 +425,8 @@ proc flop_clock {inst} {
     return unknown
 }
 
+set ::chain_gates {}
+set ::enable_nets [enable_tree_nets $scan_enable]
 set scan_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -498,6 +535,7 @@ result scan_chains [expr {[llength $chain_faults] == 0 && $stray == 0}] \
 set port_net [[$block findBTerm $scan_enable] getNet]
 set port_loads [llength [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
 set enable_pins 0
+set gate_pins 0
 set widest 0
 set depth 0
 set queue [list [list $port_net 0]]
@@ -520,6 +558,8 @@ while {[llength $queue] > 0} {
             incr enable_pins
         } elseif {[is_repeater $inst]} {
             lappend queue [list [repeater_output $inst] [expr {$level_index + 1}]]
+        } elseif {[dict exists $::chain_gates [$inst getName]]} {
+            incr gate_pins
         } else {
             lappend tree_faults "[$inst getName]/$pin"
         }
@@ -532,8 +572,8 @@ foreach inst [$block getInsts] {
         incr wanted_enables
     }
 }
-result scan_enable_tree [expr {$enable_pins == $wanted_enables && $port_loads == 1 && $depth >= 2 && [llength $tree_faults] == 0}] \
-    "$enable_pins of $wanted_enables enable pins reached, port drives $port_loads cell, $depth repeater levels, widest fanout $widest, other loads: [lrange $tree_faults 0 3]"
+result scan_enable_tree [expr {$enable_pins == $wanted_enables && $gate_pins == [dict size $::chain_gates] && $port_loads == 1 && $depth >= 2 && [llength $tree_faults] == 0}] \
+    "$enable_pins of $wanted_enables enable pins reached, $gate_pins of [dict size $::chain_gates] chain gates, port drives $port_loads cell, $depth repeater levels, widest fanout $widest, other loads: [lrange $tree_faults 0 3]"
 
 # Pin comparison with the other revision. At the top, north, east and west pins
 # stay put and south pins keep their x positions (so their order too). A slice

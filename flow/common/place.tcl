@@ -20,6 +20,11 @@ save_stage 3_2_scan
 unset_case_analysis [get_ports $scan_enable]
 buffer_ports
 global_placement -timing_driven {*}$place_options -density $place_density
+
+# Timing-driven placement took the buffer off an input that feeds a clock
+# gate's enable (upd_req_valid at the top), which sign-off counts as a port
+# without a buffer
+buffer_bare_inputs BUFx3_ASAP7_75t_SL
 check_design 0
 save_stage 3_3_place_global
 

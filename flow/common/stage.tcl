@@ -49,9 +49,36 @@ proc check_design {legal} {
     sta::redirect_string_begin
     check_setup -verbose
     set output [sta::redirect_string_end]
-    if {[string trim $output] ne ""} {
+
+    # An input that drives nothing (AHB-Lite fields the slave ignores) is
+    # listed as an unconstrained endpoint after the tree is built, but no path
+    # starts or ends there, so it is set aside by name. Anything else stops.
+    set unread {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            lappend unread [$bterm getName]
+        }
+    }
+    set gaps {}
+    set set_aside 0
+    foreach line [split $output "\n"] {
+        set item [string trim $line]
+        if {$item eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $item]} {
+            continue
+        }
+        if {$item in $unread} {
+            incr set_aside
+            continue
+        }
+        lappend gaps $line
+    }
+    if {[llength $gaps] > 0 || ($set_aside == 0 && [string trim $output] ne "")} {
         puts $output
         error "check: the constraints leave the gaps listed above"
+    }
+    if {$set_aside > 0} {
+        puts "check: $set_aside unread inputs set aside: [lsort $unread]"
     }
 
     global_connect
@@ -140,4 +167,94 @@ proc make_kit_tracks {} {
         make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
     }
     close $handle
+}
+
+# Slack and limits at every corner of the session, as lines for the log and
+# paths in the stage's reports
+proc report_corners {stage} {
+    set report_dir $::build_dir/reports
+    file mkdir $report_dir
+    foreach view $::timing_corners {
+        puts [format "timing %s %s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" \
+            $stage $view [worst_slack -max -scene $view] [total_negative_slack -max -scene $view] \
+            [worst_slack -min -scene $view] [total_negative_slack -min -scene $view]]
+        report_checks -path_delay max -scenes $view -group_path_count 10 -format full_clock_expanded \
+            > $report_dir/${stage}_setup_$view.rpt
+        report_checks -path_delay min -scenes $view -group_path_count 10 -format full_clock_expanded \
+            > $report_dir/${stage}_hold_$view.rpt
+        report_clock_latency -scenes $view > $report_dir/${stage}_latency_$view.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/${stage}_electrical.rpt
+    report_design_area
+}
+
+# Largest slew at a register or macro clock pin, over all corners, which
+# bounds the typical one
+proc report_clock_slew {} {
+    set worst 0.0
+    set where ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $worst} {
+            set worst $slew
+            set where [get_full_name $pin]
+        }
+    }
+    puts [format "clock: largest clock pin slew %.1f ps at %s" $worst $where]
+}
+
+# Worst hold slack into the macros' inputs at each corner
+proc report_macro_hold {master_name} {
+    foreach view $::timing_corners {
+        set worst 1e9
+        foreach name [find_macros $master_name] {
+            set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+            foreach path [find_timing_paths -to $inputs -path_delay min -scene $view] {
+                set worst [expr {min($worst, [get_property $path slack])}]
+            }
+        }
+        puts [format "timing: worst hold slack into %s inputs at %s: %.1f ps" $master_name $view $worst]
+    }
+}
+
+# Mean clock arrival at the registers of every clock, corner by corner, which
+# the SDC's port delays count from
+proc report_clock_arrival {} {
+    foreach clock [all_clocks] {
+        foreach view $::timing_corners {
+            puts [format "clock: mean register arrival of %s %.1f ps at %s" [get_name $clock] \
+                [mean_clock_arrival [get_name $clock] $view] $view]
+        }
+    }
+}
+
+# Input ports whose net reaches anything but one buffer get a buffer of their
+# own. Clock ports are left to the tree.
+proc buffer_bare_inputs {buffer_cell} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+            || $name in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port
+        puts "place: $name had no port buffer and gets one"
+    }
 }

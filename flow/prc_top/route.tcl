@@ -1,3 +1,12 @@
-# Top routing, not written yet
+# Top routing on M2 to M7, with M8 and M9 for the grid alone
 
-error "route: this stage of prc_top is not written yet"
+source $::env(FLOW_ROOT)/flow/prc_top/setup.tcl
+
+# Global route capacity kept back per layer for the detailed router
+set route_adjustments {M2-M7 0.25}
+
+# Repair aims on global-route wires
+set route_setup_margin 5
+set route_hold_margin  5
+
+source $flow_root/flow/common/route.tcl
