@@ -211,10 +211,12 @@ accepted before it may still carry the old result, if they were waiting for a
 search that the TCAM received before the update.
 
 A route at least as long as the index costs a few misses in one set of each
-slice. A shorter route empties every slice. The block can take 15 short routes
-in quick succession. A sixteenth within about 5,400 cycles of the first
-(256 cycles when no lookups are offered) waits with ``upd_req_ready`` low
-until the cache has been swept clean of lines from before the first.
+slice. A shorter route empties every slice, and starts a sweep of all 256 sets
+in each slice that takes about 5,400 cycles under full lookup load (256 cycles
+when no lookups are offered). A new short route restarts the sweep. The block
+can take 15 short routes in quick succession. After that, ``upd_req_ready``
+stays low, for every kind of update, until the sweep started by the last of
+them has finished in every slice.
 
 ``upd_req_ready`` is low during reset and during the sweep after reset.
 
@@ -308,7 +310,11 @@ A core reset (``rst_n`` low) on its own:
   a transfer on the pins in the two or three cycles before the reset takes
   effect is lost with them;
 * leaves the AHB slave running. Accesses to core-domain registers get ERROR
-  while the slave's own synchronized copy of the core reset is asserted.
+  while the slave's own synchronized copy of the core reset is asserted. That
+  copy is released within 64 cycles of ``clk`` after ``rst_n`` rises, so an
+  access started later than that, and in particular one started after the
+  sweep below, is served normally. An access started earlier may get ERROR or
+  OKAY.
 
 After the core reset ends, every slice writes all 256 sets invalid. For those
 256 cycles ``tcam_rsp_ready`` is 1 and every answer transferred is discarded,
@@ -316,11 +322,14 @@ no search is sent, and no lookup or update is accepted. The first lookup,
 update or search can be transferred in the cycle after the sweep.
 
 A fabric reset (``hresetn`` low) on its own resets only the AHB slave.
-``hreadyout`` is 1 and ``hresp`` OKAY during it. A transfer under way is
-abandoned. A write to a core-domain register that was already passed to the
-core completes there; one that was not is dropped. The core keeps running and
-keeps ``CTRL`` and the counters. The first transfer after the reset ends is
-served normally.
+``hreadyout`` is 1 and ``hresp`` OKAY during it. As AHB-Lite requires, the
+master keeps ``htrans`` IDLE while ``hresetn`` is low. It must also keep it
+IDLE for the first three rising edges of ``hclk`` after ``hresetn`` rises,
+while the release passes the synchronizer. A transfer under way is abandoned.
+A write to a core-domain register that was already passed to the core
+completes there; one that was not is dropped. The core keeps running and keeps
+``CTRL`` and the counters. The first transfer after those three edges is served
+normally.
 
 Scan
 ----
@@ -380,7 +389,8 @@ must accept both.
      - The acknowledgement is held. No further update is accepted.
    * - AHB access while the core is in reset, or in its first cycles after
        reset
-     - ERROR while the slave's copy of the core reset is asserted, normal
-       service from the first transfer after it is released.
+     - ERROR while the slave's copy of the core reset is asserted, and normal
+       service once it is released (at most 64 ``clk`` cycles after
+       ``rst_n`` rises). In between, either is allowed.
    * - Core reset while a core-domain register access is waiting
      - The access ends with ERROR.

@@ -76,8 +76,13 @@ Each way is one ``fakeram_256x128`` macro. A word holds one range in 121 of its
 
 A way hits when it is valid, its epoch equals the current epoch, and the key
 equals the tag in the VRF, the family and the first ``length`` destination
-bits. Ranges never overlap, so two ways can hit only with equal words, and the
-lowest way is then taken. A length outside 24 to 32 (IPv4) or 48 to 64 (IPv6)
+bits. The lowest hitting way is taken. Ranges in the table never overlap, but
+a set can still hold one range twice (a late request's repeat search, or a
+merged search that brings back a range the slice already holds), and between
+an update's acceptance and its clear it can briefly hold the old range beside
+a new, narrower one. The first costs a way and nothing else. In the second
+both results are allowed until the acknowledgement, and the clear removes both
+lines. A length outside 24 to 32 (IPv4) or 48 to 64 (IPv6)
 is stored as 32 or 64, which makes the range the searched address alone.
 
 Slice
@@ -146,9 +151,20 @@ slot takes from the lookups is a free cycle at the response port (see below).
 
 A set clear never waits and is never refused. A 256-bit pending-clear map, a
 bit for each set, turns every hit in a marked set into a miss from the cycle the
-clear arrives until the set has been written invalid. L3 checks the map, and
-L4 checks it again, so a lookup that read the set before the clear arrived
-can't hit after it.
+clear arrives until the set has been written invalid. A clear or an epoch
+change takes effect at the end of the cycle in which it arrives. L3 checks
+the map, and L4 checks it and the epoch again, so a lookup that read the set
+before the clear arrived can't hit after it. The bit of a set falls at the
+end of the cycle in which the macros are written, not when the write is
+scheduled, because a lookup that read the set in the cycle before is then in
+L3 and must still miss.
+
+The writer takes any cycle with L0 empty. After 20 accepted lookups in a row,
+``lkp_req_ready`` goes low for one cycle if any write is pending (a sweep, a
+clear, a fill, or a miss answer waiting for a free response cycle), and a
+natural gap in the lookups restarts the count. Sweeps, clears and fills take
+the slots in turn, and clears go lowest set first. A sweep or clear write also
+resets the set's pseudo-LRU row.
 
 Pseudo-LRU is a tree of three bits for each set, in flip-flops. A hit makes its
 way most recent at L4. A fill goes to an invalid way if the set has one, and
@@ -187,8 +203,29 @@ outside the ranges returned.
 
 Lookups between L0 and L4 will each need an entry or a waiting slot when they
 reach L4. ``lkp_req_ready`` is therefore low unless the free entries and the
-free waiting slots each exceed the number of lookups in those stages, so an
-accepted lookup always finds room.
+free waiting slots each exceed the number of lookups that will be in flight
+in the next cycle, counting the one in L4, so an accepted lookup always finds
+room. A waiting slot is kept until its answer has left the response port. The
+same count, with the hits queued and the one in the L4 register, must stay
+below the eight places of the response queue.
+
+Updates mark only entries whose search has left. An entry that has not sent
+its search yet will send it after the update was accepted, so the TCAM answers
+it from the new table. A fill is dropped, and its credit returned, if it
+carries ``fu_noinstall``, if its entry is marked, or if no entry of its prefix
+is searching. The last happens only around a core reset. A fill is written
+with the slice's own current epoch at its write slot, never with the epoch
+that was current when it was sent. Otherwise a fill that arrives before an
+epoch change, and is written after that change's sweep has passed its set,
+would carry the old epoch, and could hit again after the epoch wraps.
+
+A fill is written in a cycle with no lookup in L2, so the only lookup that read
+the set before the write is the one then in L3. It passes L4 in the next
+cycle, and at the end of that cycle the entry decides to retire or to search
+again. A lookup that joins in between is answered from the held answer when
+the entry is unmarked and the key is inside the range, and otherwise waits for
+the next search. That search uses the key of the lowest-numbered remaining
+waiting slot, and clears the mark and every remaining late flag.
 
 Response merger
 ~~~~~~~~~~~~~~~
@@ -221,9 +258,15 @@ Top
    * - registers
      - AHB-Lite slave on ``hclk``, counters and control in the core domain
 
-A search from a slice joins an open, unmarked merge entry of the same index
-prefix unless it is a repeat. Otherwise it takes a free entry, whose number is
-the TCAM identifier. Fills, clears and epoch changes reach each slice on one
+A search from a slice joins the lowest-numbered merge entry of the same index
+prefix that is open, unmarked and still waiting for its answer, unless the
+search is a repeat. Otherwise it takes the lowest free entry, whose number is
+the TCAM identifier. The identifier is freed when its fill is sent, and an
+answer for an identifier that is not waiting is dropped. Fills leave in the
+order their answers arrived, to every slice of the mask at once, once each of
+those slices holds a credit. An update message goes ahead of any fill on the
+channel, and no fill is sent in that cycle or the next, so that the marks it
+sets are seen by every later fill. Fills, clears and epoch changes reach each slice on one
 ordered channel, which never stalls, because fills are sent only against
 credits for the slice's write queue.
 
@@ -240,9 +283,22 @@ since the fill arrived, so an answer from before an update is never written
 after it. The entry stays open until then, so the mark is still there to see.
 
 Each slice counts the hits that passed its checks before an update was applied
-there and have not yet left its response port. The engine acknowledges an
-update once every slice has applied it and each has reported its count at
-zero.
+there and have not yet left its response port: the hit in the output register,
+those in the response queue, and the one leaving L4 in the cycle the update
+arrives. Hits still in L3 or L4 are not counted, because the L4 recheck turns
+them into misses. The slice pulses ``upd_done`` the cycle after the last
+counted hit has been taken, or the cycle after the update if none is counted,
+and the engine acknowledges once every slice has pulsed.
+
+The acknowledgement path, counted from the cycle the update is accepted at the
+west pins (cycle 0), is: the input register drives the centre in cycle 1,
+where the merge entries are marked and the message enters the channel; the
+column registers hold it in cycle 2; it reaches the slices in cycle 3; a slice
+with nothing counted pulses ``upd_done`` in cycle 4; the column status
+register holds it in cycle 5; and ``upd_ack_valid`` is high at the west pin
+in cycle 6. Each cycle that a slice waits for a counted hit to leave adds one.
+The limit of 10 leaves four cycles for those hits, and with every response
+port ready they leave within two.
 
 The epoch is 4 bits, so a line could hit again after 16 changes. Every change
 starts a sweep in each slice that writes every set invalid through the write
