@@ -13,6 +13,12 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(EQCHECK) --versi
 PNR = $(LAYPNR)
 PNR_HOOKS = tools/hooks
 
+# Messages that laypnr prints while reading an SDC and that the flow sets
+# aside. STA-3793 warns that pins tied by case analysis (the top's slice scan
+# inputs, gated with scan_en) may switch together inside a timing model; the
+# gated scan inputs are meant to be constant in functional mode.
+PNR_SDC_ACCEPTED = STA-3793
+
 # Separators for the lists in job files
 empty :=
 space := $(empty) $(empty)
