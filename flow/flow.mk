@@ -30,7 +30,7 @@ define layout_stage
 @mkdir -p $3
 @echo "layout: $1 $2 $(or $6,SS), revision $(REVISION), log in $3/$2$(if $6,_$6).log"
 @start=$$(date +%s); \
-CORNER=$(or $6,SS) FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) \
+CORNER=$(or $6,SS) FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) SDC_ACCEPTED="$(PNR_SDC_ACCEPTED)" \
 REVISION=$(REVISION) THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(CURDIR)/$3 \
 NETLIST=$(CURDIR)/$4 SDC_FILE=$(CURDIR)/$5 SLICE_LAYOUT=$(CURDIR)/$(slice_layout) \
 taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/$1/$2.tcl > $3/$2$(if $6,_$6).log 2>&1 \

@@ -23,7 +23,30 @@ proc read_constraints {} {
         puts $output
         error "constraints: $message"
     }
-    if {[string trim $output] ne ""} {
+
+    # Messages that the tools folder lists as known and harmless are set aside
+    set accepted {}
+    if {[info exists ::env(SDC_ACCEPTED)]} {
+        set accepted $::env(SDC_ACCEPTED)
+    }
+    set left {}
+    foreach line [split $output "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set known 0
+        foreach code $accepted {
+            if {[string first "$code\]" $line] >= 0} {
+                set known 1
+            }
+        }
+        if {$known} {
+            puts "constraints: set aside: $line"
+        } else {
+            lappend left $line
+        }
+    }
+    if {[llength $left] > 0} {
         puts $output
         error "constraints: reading $::sdc_file printed the lines above"
     }
