@@ -24,8 +24,8 @@ that covers the case.
        entry or waiting slot, and are lost or stall the pipeline.
      - high
      - ``lkp_req_ready`` is low unless free entries and free waiting slots
-       each exceed the lookups between L0 and L4.
-     - pipeline model; run ``missfill``
+       each exceed the lookups between L0 and L4, counting the one in L4.
+     - run ``missfill`` (the pipeline model has too few tags to show it)
    * - 2
      - An index prefix split into several ranges. The answer covers some
        waiting requests, the rest need a new entry, and the table is full.
