@@ -57,3 +57,22 @@ cp -r $2/stages $2/eqcheck/in/
 @cd $$(realpath $2/eqcheck) && taskset -c $(CPUS) $(EQCHECK) --config job.yaml > run.log 2>&1; \
     status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
+
+# Equivalence of a placed netlist with its RTL in functional mode: top, work
+# folder, sources, netlist, synthesis folder (for its stage hints), scan
+# outputs. The scan outputs are taken off the reference and off a copy of the
+# netlist, and scan_en is held at 0 by the job.
+define prove_layout_equivalent
+rm -rf $2
+mkdir -p $2/in
+@echo "gatesyn ref: $1, then eqcheck of $4 in $2"
+@$(GATESYN) ref --top $1 $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$6) \
+    -o $2/in/ref.v --findings $2/in/ref.findings $3 > $2/ref.log 2>&1 \
+    || { tail -30 $2/ref.log; exit 1; }
+python3 scripts/drop_ports.py $4 $2/in/$1.v $6
+cp -r $5/stages $2/in/
+@sed -e "s|@LIBERTY@|$(subst $(space),$(comma)$(space),$(foreach library,$(SLOW_LIBS),'$(library)'))|" -e 's|@THREADS@|$(THREADS)|' \
+    tools/equiv_$1.yaml > $2/job.yaml
+@cd $$(realpath $2) && taskset -c $(CPUS) $(EQCHECK) --config job.yaml > run.log 2>&1; \
+    status=$$?; grep -h 'Verdict' run.log; exit $$status
+endef
