@@ -99,6 +99,10 @@ $(TOP_SYNTH)/equiv.passed: $(TOP_NETLIST) $(TOP_SYNTH)/equiv.sha | $(TOP_EQUIV_I
 equiv-slice: $(SLICE_SYNTH)/equiv.passed
 equiv-top: $(TOP_SYNTH)/equiv.passed
 
+# Equivalence of the placed slice, scan stitched, with its RTL
+equiv-slice-placed: build/prc_slice/layout/rev$(REVISION)/3_place.odb
+	$(call prove_layout_equivalent,prc_slice,build/prc_slice/layout/rev$(REVISION)/equiv,$(SLICE_RTL),build/prc_slice/layout/rev$(REVISION)/3_place.v,$(SLICE_SYNTH),scan_out)
+
 # Sign-off of the constraints on each synthesized netlist
 early-slice: $(SLICE_NETLIST)
 	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early $<
@@ -110,7 +114,7 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/prc_top.toml -D revision=$(REVISION) --early $< \
 	    $(if $(wildcard $(SLICE_VIEWS)/prc_slice_tt.lib),,-D slice_lib_ss= -D slice_lib_tt= -D slice_lib_ff=)
 
-.PHONY: all synth-slice synth-top equiv-slice equiv-top early-slice early-top
+.PHONY: all synth-slice synth-top equiv-slice equiv-top equiv-slice-placed early-slice early-top
 .PHONY: model bench place-slice place-top
 
 # Protocol models, testbench and layout

@@ -41,5 +41,6 @@ detailed_placement
 check_placement -verbose
 check_design 1
 save_stage 3_place
+write_verilog $build_dir/3_place.v
 
 source $flow_root/flow/common/report_place.tcl

@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run of the layout flow or of sign-off that decided something, oldest
+first. WNS and TNS are setup at SS with 5% OCV, hold is the worst hold slack
+at FF, overflow counts global-route gcell edges over their real capacity, and
+DRC is the router's own count. Area is the standard-cell area of the level
+without macros, taps and fill. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level, revision
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01 <01-trial-placement.rst>`_
+     - e81b060
+     - slice A
+     - placement
+     - +26.7
+     - 0
+     - 
+     - 0
+     - 
+     - 3,504 (synthesis)
+   * - `01 <01-trial-placement.rst>`_
+     - e81b060
+     - slice B
+     - placement
+     - +15.8
+     - 0
+     - 
+     - 0
+     - 
+     - 3,504 (synthesis)
+   * - `01 <01-trial-placement.rst>`_
+     - e81b060
+     - top A, 30 um spine
+     - global route estimate
+     - 
+     - 
+     - 
+     - 1,754
+     - 
+     - 
+   * - `01 <01-trial-placement.rst>`_
+     - e81b060
+     - top A, 44 um spine
+     - placement
+     - -108.8
+     - -493
+     - 
+     - 6
+     - 
+     - 3,864 (synthesis)
+   * - `02 <02-first-route.rst>`_
+     - ce006fb, trial hooks
+     - slice A
+     - GDS
+     - +25.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 
+   * - `02 <02-first-route.rst>`_
+     - ce006fb, trial hooks
+     - top A
+     - GDS
+     - -45.5
+     - -63.8
+     - -0.9
+     - 0
+     - 0
+     - 
+   * - `03 <03-placement-after-fixes.rst>`_
+     - ce006fb
+     - slice A
+     - placement
+     - +25.1
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - `03 <03-placement-after-fixes.rst>`_
+     - ce006fb
+     - top A
+     - placement
+     - +42.7
+     - 0
+     - 
+     - 0
+     - 
+     - 
+   * - `03 <03-placement-after-fixes.rst>`_
+     - 01c78df
+     - top A
+     - GDS
+     - +18.3
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 
+   * - `04 <04-signoff-slice.rst>`_
+     - ce006fb
+     - slice A
+     - sign-off
+     - +43.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,566
