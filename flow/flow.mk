@@ -185,3 +185,14 @@ eco-slice: $(slice_layout)/3_place.odb
 
 eco-top: $(top_layout)/3_place.odb
 	$(call layout_stage,prc_top,$(@:-top=),$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+# Picture of the routed top for the README, 800 pixels wide
+doc/images/prc_top_rev$(REVISION).png: $(top_layout)/6_final.odb
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(top_layout)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	LEF_FILES='$(CURDIR)/$(slice_layout)/prc_slice.lef' PLATFORM_DIR=$(PLATFORM_DIR) \
+	taskset -c $(LAYOUT_CPUS) openroad -no_init -exit flow/common/picture.tcl > $(top_layout)/readme_picture.log 2>&1 \
+	    || { tail -20 $(top_layout)/readme_picture.log; exit 1; }
+
+picture-top: doc/images/prc_top_rev$(REVISION).png
+.PHONY: picture-top

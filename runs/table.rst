@@ -121,3 +121,23 @@ figure.
      - 0
      - 0
      - 4,566
+   * - `05 <05-signoff-top.rst>`_
+     - 01c78df
+     - top A
+     - sign-off
+     - +23.8
+     - 0
+     - -0.5
+     - 0
+     - 18,756 grid markers
+     - 5,876
+   * - `06 <06-top-grid-and-hold.rst>`_
+     - 01c78df, M5 pitch 2.7 um
+     - top A
+     - sign-off ``ir``, ``slack``
+     - +25.7 (flow)
+     - 0
+     - -6.7
+     - 0
+     - 
+     - 

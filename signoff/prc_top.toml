@@ -63,3 +63,12 @@ reason = "request and acknowledge levels of the register handshake, and the core
 scheme = "qualified"
 from = ["u_ahb_slave.request_index*", "u_ahb_slave.request_write*", "u_ahb_slave.request_data*", "u_registers.read_data*"]
 reason = "register index, write bit and write data are held from the request's rising edge until the acknowledge, and read data until the request falls; the far side takes them only on its synchronized request or acknowledge"
+
+# AHB-Lite fields that the slave has no use for: it serves single 32-bit
+# accesses, so burst type, protection and the SEQ/NONSEQ distinction are not
+# read, and its only writable register bits are bit 0 of CTRL and of
+# COUNTER_CLEAR
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the AHB-Lite slave serves single 32-bit accesses and has writable bits only at bit 0"

@@ -27,9 +27,12 @@ set south_orient  R0
 set north_orient  MX
 
 # Supply straps: the spine's own M5 and M6, and M8 and M9 over everything.
+# The M5 straps stand at half the slice's pitch, because each feeds the rails
+# through one stack of small vias, and at 5.4 um the spine's rails dropped
+# 2.24% against the top's 2.2% (1.36% at 2.7 um).
 # Phases count from the die's x and y origin of revision A, so that straps,
 # and the pins kept clear of them, stay put in revision B.
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 phase 0.84}
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 phase 0.84}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 phase 1.053}
 set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 phase 2.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 phase 2.0}
