@@ -121,3 +121,21 @@ early-top: $(TOP_NETLIST)
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+
+# Continuous integration, the README's test command: the locked limits, the
+# design files and the bench with its mutants at both levels, the slice's flow
+# through placement with its own checks, the placed netlist's equivalence with
+# the RTL, the early sign-off of each level, and the floorplan, scan and Vt
+# checks of the placed slice. Sign-off exits 0 on OPEN, where every miss is in
+# signoff/pending.
+CI_OUT := build/ci
+ci:
+	rm -rf $(CI_OUT)
+	signoff run signoff/prc_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/prc_slice
+	signoff run signoff/prc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/prc_top
+	$(MAKE) place-slice equiv-slice-placed check-floorplan-slice
+	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/3_place.v
+	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early build/prc_slice/layout/rev$(REVISION)/3_place.def
+	$(MAKE) early-top
+
+.PHONY: ci
