@@ -227,6 +227,42 @@ the entry is unmarked and the key is inside the range, and otherwise waits for
 the next search. That search uses the key of the lowest-numbered remaining
 waiting slot, and clears the mark and every remaining late flag.
 
+Size of the miss table
+~~~~~~~~~~~~~~~~~~~~~~
+
+``MISS_ENTRIES`` sets how many searches a slice can have outstanding, not its
+lookup rate, and it moves the slice's size more than any other parameter. Each
+entry brings two waiting slots and costs about 780 cells in synthesis, about
+900 once placed. Trial syntheses of the slice (commit 355833a) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Cells, synthesis
+     - Flip-flops
+     - Cells placed
+   * - 8
+     - 16,403
+     - 4,742
+     - about 19,000 (estimate)
+   * - 12
+     - 19,289
+     - 5,545
+     - about 22,400 (estimate)
+   * - 16
+     - 22,421
+     - 6,313
+     - 26,012 (placed, revision A, without taps)
+   * - 24
+     - 28,807
+     - 7,932
+     - about 33,400 (estimate)
+
+We keep 16, which comes nearest the estimate of 26,000 cells a slice as
+placed. The clock tree and the hold buffers for the SRAM inputs add about
+2,500 cells more after placement (28,528 in the routed slice of run 04).
+
 Response merger
 ~~~~~~~~~~~~~~~
 
