@@ -141,3 +141,13 @@ figure.
      - 0
      - 
      - 
+   * - `07 <07-slice-record.rst>`_
+     - d908eb6 and a testbench being edited
+     - slice A
+     - sign-off, recorded
+     - +43.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,566
