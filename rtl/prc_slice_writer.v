@@ -116,8 +116,11 @@ module prc_slice_writer #(
     wire [255:0] clear_decode;
     wire [255:0] written_decode;
 
-    assign clear_decode = {255'd0, clear_message} << fu_set;
-    assign written_decode = {255'd0, write_invalidate} << write_set;
+    // Decoded only when a clear or whole-set write is present, so that an
+    // unknown set address in an idle cycle cannot reach the map in four-state
+    // simulation
+    assign clear_decode = clear_message ? (256'd1 << fu_set) : 256'd0;
+    assign written_decode = write_invalidate ? (256'd1 << write_set) : 256'd0;
     assign pending_next = (pending & ~written_decode) | clear_decode;
     assign map_pending = pending[map_set];
 
