@@ -59,10 +59,11 @@ macro that the specification gives.
   V6 spacing (run 05).
 - The top's `levels` check waits for the slice's own PASS, and neither level
   has recorded its figures in `runs/signoff.csv` yet.
-- The four-state simulation (`make bench-four-state`) fails every run:
-  `lkp_req_ready` becomes unknown at the first lookups after reset, because
-  the pending-clear bit read at L2 is unknown. The two-state bench and the
-  gate-level runs at sign-off pass.
+- The four-state simulation (`make bench-four-state`) passes 10 of 12 runs.
+  `missfill` and `split` stop because the bench drives an unknown key into an
+  accepted lookup. The two-state bench and the gate-level runs at sign-off
+  pass. The layouts of runs 04 to 07 predate the RTL change that fixed the
+  other ten (an unknown set address reaching the pending-clear map).
 - Flat timing across both levels, the scan shift simulation and a check of the
   IR split between the levels have not been written or run.
 - Revision B has been placed (run 01) but not routed or signed off.
