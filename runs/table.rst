@@ -151,3 +151,13 @@ figure.
      - 0
      - 0
      - 4,566
+   * - `08 <08-top-record.rst>`_
+     - 3073da7
+     - top A
+     - sign-off, recorded
+     - +31.5
+     - 0
+     - -6.7
+     - 0
+     - 18,831 grid markers
+     - 5,558

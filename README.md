@@ -26,9 +26,9 @@ was built from, and a record of what it decided. Sign-off runs are
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core clock, setup at SS with OCV, slice | 0.8 ns, slack >= 0 | +43.3 ps | run 04, sign-off |
-| core clock, setup at SS with OCV, top | 0.8 ns, slack >= 0 | +23.8 ps | run 05, sign-off |
+| core clock, setup at SS with OCV, top | 0.8 ns, slack >= 0 | +31.5 ps | run 08, sign-off |
 | hold at FF, slice | slack >= 0 | +8.5 ps | run 04, sign-off |
-| hold at FF, top | slack >= 0 | **-0.5 ps** (run 05), **-6.7 ps** (run 06) | sign-off, open |
+| hold at FF, top | slack >= 0 | **-6.7 ps** (10 endpoints) | run 08, sign-off, open |
 | lookups per slice with writes pending | >= 1190 per us | 1190.48 per us | bench `workload`, run 04 |
 | hit latency | <= 7 cycles | 5 cycles | bench, every run |
 | update acknowledgement | <= 10 cycles | 7 cycles | bench, longest over the runs |
@@ -37,7 +37,7 @@ was built from, and a record of what it decided. Sign-off runs are
 | slice utilization, revision B | 56% | 57.7% placed | run 01 |
 | channels between slices | <= 10 um | 8.64 um | floorplan check, run 03 |
 | static IR drop inside the slice | <= 0.8% | 0.43% | run 04, sign-off (SRAMs at 5 mW each, estimate) |
-| static IR drop, top | <= 2.2% | 1.36% | run 06, sign-off `ir` (2.24% in run 05) |
+| static IR drop, top, with the slices' own power | <= 2.2% | 2.06% | run 08, sign-off (2.24% in run 05 before the denser spine straps) |
 | revision B pins on north, east and west edges | none moved | none moved (1,396 pins) | `make compare-pins`, run 01 |
 | slice cells | about 26,000 | 22,421 synthesized, 28,528 placed with buffers | run 04 |
 | top's own cells | about 16,000 | 22,262 synthesized | synthesis, commit 355833a |
@@ -48,17 +48,16 @@ macro that the specification gives.
 
 ## Open items
 
-- Mutants: the bench catches 17 of 30 mutants over all modules at each level
-  (runs 04 and 05), against 26, and 85% of the control mutants. Most survivors change the pseudo-LRU victim or the way a fill takes,
+- Mutants: the bench catches 17 of 30 mutants over all modules in the slice
+  (run 04) and 24 of 30 at the top (run 08), against 26 needed. Most survivors change the pseudo-LRU victim or the way a fill takes,
   which costs hits but never gives a wrong answer, and no directed test checks
   eviction yet.
-- Top hold at FF: the slices' `lkp_rsp_ready` inputs miss by up to 8 ps at
+- Top hold at FF: the slices' `lkp_rsp_ready` inputs miss by up to 6.7 ps at
   sign-off, while the flow's own timing sees them met, so they need a hold
-  repair on the routed database with extracted parasitics (runs 05 and 06).
+  repair on the routed database with extracted parasitics (runs 06 and 08).
 - Top DRC: the grid's stacked vias from M6 to M9 break M7's maximum width and
-  V6 spacing (run 05).
-- The top's `levels` check waits for the slice's own PASS, and neither level
-  has recorded its figures in `runs/signoff.csv` yet.
+  V6 spacing (run 08).
+- The top's `levels` check waits for the slice's own PASS.
 - The four-state simulation (`make bench-four-state`) passes 10 of 12 runs.
   `missfill` and `split` stop because the bench drives an unknown key into an
   accepted lookup. The two-state bench and the gate-level runs at sign-off
