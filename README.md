@@ -48,8 +48,8 @@ macro that the specification gives.
 
 ## Open items
 
-- Mutants: the bench catches 17 of 30 mutants over all modules in the slice
-  (run 04) and 24 of 30 at the top (run 08), against 26 needed. Most survivors change the pseudo-LRU victim or the way a fill takes,
+- Mutants: the bench catches 19 of 30 mutants over all modules in the slice
+  (17 in run 04) and 24 of 30 at the top (run 08), against 26 needed. Most survivors change the pseudo-LRU victim or the way a fill takes,
   which costs hits but never gives a wrong answer, and no directed test checks
   eviction yet.
 - Top hold at FF: the slices' `lkp_rsp_ready` inputs miss by up to 6.7 ps at
