@@ -75,23 +75,24 @@ set_output_delay {*}$fabric_outside -max 320 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[19]}]
 
 # AHB-Lite on the fabric clock
-set ahb_in [get_ports {hsel haddr htrans hwrite hsize hburst hprot hwdata hready}]
+# hresetn is released synchronously to hclk, as AHB-Lite requires, and is
+# timed like the bus's other inputs.
+set ahb_in [get_ports {hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready}]
 set ahb_out [get_ports {hreadyout hresp hrdata}]
 set_input_delay {*}$fabric_outside -max 1250 $ahb_in
 set_input_delay {*}$fabric_outside -min 0 $ahb_in
 set_output_delay {*}$fabric_outside -max 1250 $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
-# Asynchronous resets
-# rst_n and hresetn enter only through two-flop synchronizers, which take any
-# arrival time. Bound each to one core period from the pin, so that all the
-# synchronizers of one reset see it change within a cycle of each other, and
-# drop the hold check. The zero input delay only names the pin's clock, so
-# that the timer counts the path as constrained; the bound ignores latency.
+# Asynchronous core reset
+# rst_n enters only through two-flop synchronizers, which take any arrival
+# time. Bound it to one core period from the pin, so that all its
+# synchronizers see it change within a cycle of each other, and drop the hold
+# check. The zero input delay only names the pin's clock, so that the timer
+# counts the path as constrained; the bound ignores latency.
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Crossing between hclk and clk
 # Register requests and acknowledgements cross through two-flop synchronizers,

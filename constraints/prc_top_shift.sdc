@@ -39,7 +39,7 @@ set core_scan {scan_en}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set fabric_in [get_ports {hsel haddr htrans hwrite hsize hburst hprot hwdata hready scan_in[19]}]
+set fabric_in [get_ports {hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata hready scan_in[19]}]
 set fabric_out [get_ports {hreadyout hresp hrdata scan_out[19]}]
 set core_in [get_ports -filter "direction == input" [concat lkp* tcam_* upd_* $core_scan]]
 set core_out [get_ports -filter "direction == output" [concat lkp* tcam_* upd_* $core_scan]]
@@ -52,16 +52,15 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_in
 set_output_delay {*}$fabric_outside -max 3000 $fabric_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_out
 
-# Asynchronous resets
-# rst_n and hresetn enter only through two-flop synchronizers, which take any
-# arrival time. Bound each to one core period from the pin, so that all the
-# synchronizers of one reset see it change within a cycle of each other, and
-# drop the hold check. The zero input delay only names the pin's clock, so
-# that the timer counts the path as constrained; the bound ignores latency.
+# Asynchronous core reset
+# rst_n enters only through two-flop synchronizers, which take any arrival
+# time. Bound it to one core period from the pin, so that all its
+# synchronizers see it change within a cycle of each other, and drop the hold
+# check. The zero input delay only names the pin's clock, so that the timer
+# counts the path as constrained; the bound ignores latency.
 set_input_delay 0 -clock clk [get_ports rst_n]
-set_input_delay 0 -clock hclk [get_ports hresetn]
-set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # Crossing between hclk and clk
 # The clocks stay asynchronous in shift, and the crossing is bounded as in

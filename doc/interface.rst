@@ -37,8 +37,9 @@ Ports
      - fabric clock for AHB-Lite, 400 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - in
-     - async
-     - fabric reset, active low
+     - hclk
+     - fabric reset, active low, asserted at any time and released
+       synchronously to ``hclk``
    * - ``lkp<s>_req_valid``, ``_ready``
      - in, out
      - clk
@@ -321,15 +322,17 @@ After the core reset ends, every slice writes all 256 sets invalid. For those
 no search is sent, and no lookup or update is accepted. The first lookup,
 update or search can be transferred in the cycle after the sweep.
 
-A fabric reset (``hresetn`` low) on its own resets only the AHB slave.
-``hreadyout`` is 1 and ``hresp`` OKAY during it. As AHB-Lite requires, the
-master keeps ``htrans`` IDLE while ``hresetn`` is low. It must also keep it
-IDLE for the first three rising edges of ``hclk`` after ``hresetn`` rises,
-while the release passes the synchronizer. A transfer under way is abandoned.
-A write to a core-domain register that was already passed to the core
-completes there; one that was not is dropped. The core keeps running and keeps
-``CTRL`` and the counters. The first transfer after those three edges is served
-normally.
+A fabric reset (``hresetn`` low) on its own resets only the AHB slave. The
+slave takes ``hresetn`` at each rising edge of ``hclk``, so ``hreadyout`` is 1
+and ``hresp`` OKAY from the first rising edge with ``hresetn`` low until the
+first transfer after the reset. AHB-Lite has the master keep ``htrans`` IDLE
+while ``hresetn`` is low, and ``hresetn`` must be released synchronously to
+``hclk``, at the same timing as the bus's other inputs. A transfer under way
+when the reset is asserted is abandoned. A write to a core-domain register that
+was already passed to the core completes there, and one that was not is
+dropped. The core keeps running and keeps ``CTRL`` and the counters. A
+transfer whose address phase is in the first cycle after ``hresetn`` rises is
+served normally.
 
 Scan
 ----

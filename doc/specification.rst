@@ -366,9 +366,13 @@ Clocks, resets and modes
      - 2.5 ns, asynchronous to ``clk``
      - AHB-Lite slave
 
-``rst_n`` and ``hresetn`` are synchronized in their own domains through two
+``rst_n`` is synchronized in each domain that uses it through two
 flip-flops, for assertion as well as release (``prc_sync``). No flip-flop has
-an asynchronous reset, because no ASAP7 scan flip-flop has one. The core reset
+an asynchronous reset, because no ASAP7 scan flip-flop has one. ``hresetn`` is
+the fabric bus's own reset, which AHB-Lite releases synchronously to ``hclk``.
+The AHB slave takes it as a synchronous reset without a synchronizer, so the
+slave leaves reset in the same cycle as the bus master and serves a transfer
+that starts in the first cycle after the release. The core reset
 is then registered once for each column, and that register is the reset of
 the column's slices and of the ports in front of them. A port's ready and valid
 are gated by the same registered reset as the logic behind it, so both enter

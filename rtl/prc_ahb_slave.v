@@ -2,7 +2,9 @@
 // the core domain behind a request and acknowledge handshake, with wait states
 // until the acknowledge returns. Unmapped or misaligned addresses, sizes other
 // than 32 bits, and core registers while the core is held in reset get a
-// two-cycle ERROR response.
+// two-cycle ERROR response. hresetn is the bus's own reset, which AHB-Lite
+// releases synchronously to hclk, so it is taken as a synchronous reset and the
+// first transfer after it is served.
 module prc_ahb_slave (
     input  wire        hclk,
     input  wire        hresetn,
@@ -35,8 +37,6 @@ module prc_ahb_slave (
     localparam STATE_WAIT = 2'd1;
     localparam STATE_ERROR = 2'd2;
 
-    wire       reset_sync_n;
-    reg        hrst_n;
     wire       core_up;
     wire       acknowledge_sync;
     reg  [1:0] state;
@@ -50,17 +50,6 @@ module prc_ahb_slave (
     wire       mapped_core;
     wire       legal;
     wire       crossing_idle;
-
-    // Fabric reset: synchronized for assertion and release, then registered
-    prc_sync u_reset_sync (
-        .clk (hclk),
-        .d   (hresetn),
-        .q   (reset_sync_n)
-    );
-
-    always @(posedge hclk) begin
-        hrst_n <= reset_sync_n;
-    end
 
     // The slave's own view of the core reset, and the acknowledge
     prc_sync u_core_sync (
@@ -87,7 +76,7 @@ module prc_ahb_slave (
     assign crossing_idle = !request && !acknowledge_sync && (low_count == 2'd2);
 
     always @(posedge hclk) begin
-        if (!hrst_n) begin
+        if (!hresetn) begin
             state <= STATE_IDLE;
             ready_out <= 1'b1;
             error_out <= 1'b0;
@@ -153,15 +142,15 @@ module prc_ahb_slave (
 
     // Request held stable from its rising edge until the acknowledge
     always @(posedge hclk) begin
-        if (hrst_n && state == STATE_WAIT && core_up && crossing_idle) begin
+        if (hresetn && state == STATE_WAIT && core_up && crossing_idle) begin
             request_index <= data_index;
             request_write <= data_write;
             request_data <= hwdata[0];
         end
     end
 
-    // Ready high and OKAY while the slave is in reset
-    assign hreadyout = ready_out || !hrst_n;
-    assign hresp = error_out && hrst_n;
+    // Ready high and OKAY from the first hclk edge in reset
+    assign hreadyout = ready_out;
+    assign hresp = error_out;
 
 endmodule

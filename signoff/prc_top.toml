@@ -51,11 +51,6 @@ reason = "asynchronous core reset at a pin, taken through two flip-flops in each
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
-reason = "asynchronous fabric reset at a pin, taken through two flip-flops on hclk"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_ahb_slave.request$*", "u_registers.acknowledge$*", "u_reset.registers_ready$*"]
 reason = "request and acknowledge levels of the register handshake, and the core-ready level that the AHB slave watches, each into a two-flop synchronizer of the other clock"
 
