@@ -50,6 +50,13 @@ proc read_constraints {} {
         puts $output
         error "constraints: reading $::sdc_file printed the lines above"
     }
+
+    # Hold guard on inputs, for the flow alone
+    if {[info exists ::input_hold_guard]} {
+        foreach {pattern guard} $::input_hold_guard {
+            set_input_delay {*}$::core_outside -min [expr {-$guard}] [get_ports -filter "direction == input" $pattern]
+        }
+    }
 }
 
 # Supply pins of every cell, present and to come, join VDD and VSS

@@ -34,6 +34,11 @@ set north_orient  MX
 # and the pins kept clear of them, stay put in revision B.
 set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 phase 0.84}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 phase 1.053}
+# M7 straps lie under the M9 straps, centred, and carry the current from the
+# M6 straps and slice pins up through M8. A stack straight from M6 to M9 left
+# M7 landings as wide as M9's 1.6 um, against M7's widest 0.64 um (M7.W.2).
+# 0.544 um is an odd multiple of M7's 32 nm minimum, as M7.W.3 wants.
+set strap_m7 {width 0.544 spacing 2.056 pitch 10.8 phase 2.528}
 set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 phase 2.0}
 set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 phase 2.0}
 set strap_clearance 0.1
@@ -60,6 +65,14 @@ set scan_in_port      scan_in
 set scan_out_port     scan_out
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude      {*.stage1* *.stage2*}
+
+# Lookup inputs run straight into the slices, so their hold rests on the clock
+# balance alone. Sign-off takes its mean-arrival reference register and the
+# slices' clock pin arrival from its own extraction, and in revision A read
+# these paths 9 ps worse than the flow did (-6.7 ps against +2.2 ps at FF).
+# The flow repairs them against a minimum input delay this far below the
+# SDC's, which only tightens the check. The SDC's port options are reused.
+set input_hold_guard {lkp*_req_* 15 lkp*_rsp_ready 15}
 
 # Placement
 # The spine's centre holds the merge table and the arbiter root. Lower densities
