@@ -122,6 +122,7 @@ include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
 include flow/scan_shift.mk
+include flow/checks.mk
 
 # Continuous integration, the README's test command: the locked limits, the
 # design files and the bench with its mutants at both levels, the slice's flow
