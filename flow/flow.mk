@@ -75,7 +75,7 @@ abstract-slice: $(slice_layout)/prc_slice.lef $(foreach view,ss tt ff,$(slice_la
 # SLICE_ABSTRACT_STAGE=3_place gives one from the placement, for a quick look
 # at the top before the slice is routed.
 SLICE_ABSTRACT_STAGE ?= 6_final
-slice_abstract_views := $(slice_layout)/prc_slice.lef $(foreach view,ss tt ff,$(slice_layout)/prc_slice_$(view).lib)
+slice_abstract_views := $(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_pins.txt $(foreach view,ss tt ff,$(slice_layout)/prc_slice_$(view).lib)
 $(slice_abstract_views): export ABSTRACT_STAGE := $(SLICE_ABSTRACT_STAGE)
 
 $(slice_layout)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(slice_scripts)
@@ -90,13 +90,14 @@ $(slice_layout)/3_place.odb: $(slice_layout)/2_pdn.odb
 $(slice_layout)/3_place.png: $(slice_layout)/3_place.odb flow/common/picture.tcl
 	$(call layout_picture,$(slice_layout),3_place,)
 
-$(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib &: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
+slice_abstract_scripts := flow/common/abstract.tcl flow/prc_slice/abstract.tcl
+$(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_pins.txt $(slice_layout)/prc_slice_ss.lib &: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb $(slice_abstract_scripts)
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(slice_layout)/prc_slice_tt.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
+$(slice_layout)/prc_slice_tt.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb $(slice_abstract_scripts)
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC),TT)
 
-$(slice_layout)/prc_slice_ff.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb flow/prc_slice/abstract.tcl
+$(slice_layout)/prc_slice_ff.lib: $(slice_layout)/$(SLICE_ABSTRACT_STAGE).odb $(slice_abstract_scripts)
 	$(call layout_stage,prc_slice,abstract,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC),FF)
 
 # Top, on the slice abstract of the same revision
@@ -153,7 +154,10 @@ $(slice_layout)/4_cts.odb: $(slice_layout)/3_place.odb flow/common/cts.tcl flow/
 $(slice_layout)/5_route.odb: $(slice_layout)/4_cts.odb flow/common/route.tcl flow/prc_slice/route.tcl
 	$(call layout_stage,prc_slice,route,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
-$(slice_layout)/6_final.odb: $(slice_layout)/5_route.odb flow/common/finish.tcl flow/prc_slice/finish.tcl
+$(slice_layout)/5_3_eco.odb: $(slice_layout)/5_route.odb flow/common/eco.tcl flow/prc_slice/eco.tcl
+	$(call layout_stage,prc_slice,eco,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
+
+$(slice_layout)/6_final.odb: $(slice_layout)/5_3_eco.odb flow/common/finish.tcl flow/prc_slice/finish.tcl
 	$(call layout_stage,prc_slice,finish,$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
 
 $(slice_layout)/prc_slice.gds: $(slice_layout)/6_final.odb flow/common/gds.py
@@ -172,19 +176,53 @@ $(top_layout)/4_cts.odb: $(top_layout)/3_place.odb flow/common/cts.tcl flow/prc_
 $(top_layout)/5_route.odb: $(top_layout)/4_cts.odb flow/common/route.tcl flow/prc_top/route.tcl
 	$(call layout_stage,prc_top,route,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
 
-$(top_layout)/6_final.odb: $(top_layout)/5_route.odb flow/common/finish.tcl flow/prc_top/finish.tcl
+$(top_layout)/5_3_eco.odb: $(top_layout)/5_route.odb flow/common/eco.tcl flow/prc_top/eco.tcl
+	$(call layout_stage,prc_top,eco,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+$(top_layout)/6_final.odb: $(top_layout)/5_3_eco.odb flow/common/finish.tcl flow/prc_top/finish.tcl
 	$(call layout_stage,prc_top,finish,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
 
 $(top_layout)/prc_top.gds: $(top_layout)/6_final.odb $(slice_layout)/prc_slice.gds flow/common/gds.py
 	$(call layout_gds,$(top_layout),prc_top,$(slice_layout)/prc_slice.lef,$(slice_layout)/prc_slice.gds)
 
-# Later stages, not written yet: their scripts stop with an error
-.PHONY: eco-slice eco-top
-eco-slice: $(slice_layout)/3_place.odb
-	$(call layout_stage,prc_slice,$(@:-slice=),$(slice_layout),$(SLICE_NETLIST),$(SLICE_SDC))
+# Top hand-off views, from the routed top, one corner a session
+.PHONY: abstract-top
+abstract-top: $(top_layout)/prc_top.lef $(foreach view,ss tt ff,$(top_layout)/prc_top_$(view).lib)
 
-eco-top: $(top_layout)/3_place.odb
-	$(call layout_stage,prc_top,$(@:-top=),$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+top_abstract_views := $(top_layout)/prc_top.lef $(top_layout)/prc_top_pins.txt $(foreach view,ss tt ff,$(top_layout)/prc_top_$(view).lib)
+$(top_abstract_views): export ABSTRACT_STAGE := 6_final
+top_abstract_scripts := flow/common/abstract.tcl flow/prc_top/abstract.tcl
+$(top_layout)/prc_top.lef $(top_layout)/prc_top_pins.txt $(top_layout)/prc_top_ss.lib &: $(top_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(top_layout),$(TOP_NETLIST),$(TOP_SDC))
+
+$(top_layout)/prc_top_tt.lib: $(top_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(top_layout),$(TOP_NETLIST),$(TOP_SDC),TT)
+
+$(top_layout)/prc_top_ff.lib: $(top_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(top_layout),$(TOP_NETLIST),$(TOP_SDC),FF)
+
+# Hand-off views of both levels of one revision, gathered in one folder:
+# GDS, LEF, Liberty at three corners, netlist, SPEF, the SDC of each mode and
+# the pin order
+handoff_dir := build/handoff/rev$(REVISION)
+.PHONY: handoff
+handoff: gds-slice gds-top abstract-slice abstract-top $(slice_layout)/prc_slice_pins.txt
+	rm -rf $(handoff_dir)
+	for level in prc_slice prc_top; do \
+	    layout=build/$$level/layout/rev$(REVISION); \
+	    mkdir -p $(handoff_dir)/$$level; \
+	    cp $$layout/$$level.gds $$layout/$$level.lef $$layout/$$level.v $$layout/$${level}_pins.txt \
+	        $$layout/$${level}_ss.lib $$layout/$${level}_tt.lib $$layout/$${level}_ff.lib $(handoff_dir)/$$level/ || exit 1; \
+	    cp $$layout/6_final.spef $(handoff_dir)/$$level/$$level.spef || exit 1; \
+	    cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(handoff_dir)/$$level/ || exit 1; \
+	done
+	@echo "handoff: views of revision $(REVISION) in $(handoff_dir)"
+
+# Hold repair on each routed database, which passes it through unchanged when
+# hold is met with the margin
+.PHONY: eco-slice eco-top
+eco-slice: $(slice_layout)/5_3_eco.odb
+eco-top: $(top_layout)/5_3_eco.odb
 
 # Picture of the routed top for the README, 800 pixels wide
 doc/images/prc_top_rev$(REVISION).png: $(top_layout)/6_final.odb
