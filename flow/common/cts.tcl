@@ -140,6 +140,7 @@ save_stage 4_1_tree
 # Setup first, then hold at every corner, which may take some of that back
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -setup_margin $cts_setup_margin -hold_margin $cts_hold_margin
+buffer_bare_inputs BUFx3_ASAP7_75t_SL
 detailed_placement
 check_placement -verbose
 check_design 1

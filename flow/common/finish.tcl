@@ -5,7 +5,7 @@ source $flow_root/flow/common/stage.tcl
 set timing_corners {SS TT FF}
 source $flow_root/flow/common/platform.tcl
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_3_eco
 set report_dir $build_dir/reports
 file mkdir $report_dir
 run_hook ${design}_finish

@@ -22,8 +22,9 @@ buffer_ports
 global_placement -timing_driven {*}$place_options -density $place_density
 
 # Timing-driven placement took the buffer off an input that feeds a clock
-# gate's enable (upd_req_valid at the top), which sign-off counts as a port
-# without a buffer
+# gate's enable (upd_req_valid at the top), and setup repair one off
+# lkp_req_valid in the slice of revision B. Sign-off counts either as a port
+# without a buffer, so every stage that repairs timing puts them back.
 buffer_bare_inputs BUFx3_ASAP7_75t_SL
 check_design 0
 save_stage 3_3_place_global
@@ -37,6 +38,7 @@ save_stage 3_4_place_resized
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_inputs BUFx3_ASAP7_75t_SL
 detailed_placement
 check_placement -verbose
 check_design 1

@@ -29,7 +29,10 @@ unset_case_analysis [get_ports $scan_enable]
 repair_design
 read_constraints
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+if {$route_hold_margin ne ""} {
+    repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+}
+buffer_bare_inputs BUFx3_ASAP7_75t_SL
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
 check_placement -verbose

@@ -66,14 +66,6 @@ set scan_out_port     scan_out
 set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude      {*.stage1* *.stage2*}
 
-# Lookup inputs run straight into the slices, so their hold rests on the clock
-# balance alone. Sign-off takes its mean-arrival reference register and the
-# slices' clock pin arrival from its own extraction, and in revision A read
-# these paths 9 ps worse than the flow did (-6.7 ps against +2.2 ps at FF).
-# The flow repairs them against a minimum input delay this far below the
-# SDC's, which only tightens the check. The SDC's port options are reused.
-set input_hold_guard {lkp*_req_* 15 lkp*_rsp_ready 15}
-
 # Placement
 # The spine's centre holds the merge table and the arbiter root. Lower densities
 # spread them and lengthen the spine's wires, higher ones crowd the centre; 0.55
