@@ -125,7 +125,7 @@ include flow/scan_shift.mk
 include flow/checks.mk
 
 # Continuous integration, the README's test command: the locked limits, the
-# design files and the bench with its mutants at both levels, the slice's flow
+# design files and the bench with its coverage and mutants at both levels, the slice's flow
 # through placement with its own checks, the placed netlist's equivalence with
 # the RTL, the early sign-off of each level, and the floorplan, scan and Vt
 # checks of the placed slice. Sign-off exits 0 on OPEN, where every miss is in
@@ -133,11 +133,30 @@ include flow/checks.mk
 CI_OUT := build/ci
 ci:
 	rm -rf $(CI_OUT)
-	signoff run signoff/prc_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/prc_slice
-	signoff run signoff/prc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/prc_top
+	signoff run signoff/prc_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prc_slice
+	signoff run signoff/prc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prc_top
 	$(MAKE) place-slice equiv-slice-placed check-floorplan-slice
 	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/3_place.v
 	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early build/prc_slice/layout/rev$(REVISION)/3_place.def
 	$(MAKE) early-top
 
 .PHONY: ci
+
+# Sign-off of one revision: both levels rebuilt to GDS, the sign-off command
+# at each level (the slice first, since the top's levels check reads its
+# report), then the project's own checks of what the command doesn't measure.
+# Every step runs, and the target fails if any of them failed.
+signoff:
+	$(MAKE) gds-slice abstract-slice gds-top abstract-top
+	@status=0; \
+	signoff run signoff/prc_slice.toml -j $(THREADS) -D revision=$(REVISION) || status=1; \
+	signoff run signoff/prc_top.toml -j $(THREADS) -D revision=$(REVISION) || status=1; \
+	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split; do \
+	    echo "signoff: make $$target"; \
+	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	echo "signoff: Vt share of the final slice netlist"; \
+	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/prc_slice.v || status=1; \
+	exit $$status
+
+.PHONY: signoff
