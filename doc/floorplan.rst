@@ -246,10 +246,14 @@ below each SRAM still has its vias.
 
 The top grid has the same rails and M5 and M6 straps in the spine and the
 strips, and M8 and M9 straps (1.6 um wide and 1.0 um apart, pairs every 10.8 um) over the whole
-die. The supply pins are on M9, where the bump array lands. Stacked vias join
-the M9 straps to the M6 straps of the spine and to the M6 supply pins of every
-slice. M7 carries no straps, because it is the top's signal layer over the
-slices.
+die. The supply pins are on M9, where the bump array lands. Under each M9 strap
+runs an M7 strap 0.544 um wide, centred, which takes the current down from M8
+to the M6 straps of the spine and to the M6 supply pins of every slice. The
+M7 straps take 10% of M7's tracks, which is the top's signal layer over the
+slices. A first grid joined M9 to M6 by stacked vias alone, whose M7 landings
+were as wide as the M9 strap and broke M7's 0.64 um maximum width, and whose
+V6 cuts stood too close. The V6 cuts under the M7 straps are spread to a
+pitch of 0.34 by 0.08 um for the same reason.
 
 .. list-table:: Routing and supply layers
    :header-rows: 1
@@ -267,14 +271,16 @@ slices.
    * - top
      - M2 to M7
      - M4 to M7
-     - M1, M2, M5, M6, M8, M9
+     - M1, M2, M5, M6, M7, M8, M9
      - M9
 
 The specification allows 3 % static drop per rail over both levels. We give
 0.8 % to the slice, from its M6 pins to its cells and SRAMs, and 2.2 % to the
 top, from the bumps to the slice pins, because the top's M8 and M9 carry the
 current of all eight slices and M9 is thin. Each SRAM is taken at 5 mW, which
-is 160 mW for the block's 32 macros. The drop has not been analysed yet.
+is 160 mW for the block's 32 macros. Sign-off analyses each level's drop with
+its own supplies ideal at its pins, and ``make ir-split`` adds the two per
+rail.
 
 Scan
 ----

@@ -80,7 +80,7 @@ Power
 -----
 
 The block takes its supplies on M8 and M9 from a bump array on M9. M1 to M7
-carry signals. Static IR drop is held to 3% per rail, shared as 2.2% from the
+carry signals, and M7 also carries supply straps under the M9 straps. Static IR drop is held to 3% per rail, shared as 2.2% from the
 bumps to the slice pins and 0.8% inside the slice, with 5 mW taken for each of
 the 32 SRAM macros.
 
