@@ -283,8 +283,11 @@ proc buffer_bare_inputs {buffer_cell} {
         if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             continue
         }
+        # A bus bit's brackets stay out of the new names, because sign-off's
+        # extraction lost both nets of a buffer named fu_key[64]_port_buffer
+        set base [string map {[ _ ] _} $name]
         insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
-            -buffer_name ${name}_port_buffer -net_name ${name}_port
+            -buffer_name ${base}_port_buffer -net_name ${base}_port
         puts "place: $name had no port buffer and gets one"
     }
 }
