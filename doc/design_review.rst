@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, each time by readers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Cases 1 to 12 came from the first round
 and were fixed in the plan. Cases 13 to 17 came from the second round and are
-fixed in the specification and the interface description. The last column
+fixed in the specification and the interface description. Case 18 was found
+later, while the test of an access in the first cycle after each reset was
+written, and changed the interface. The last column
 names the testbench run (``+test=NAME``), the protocol model or the layout run
 that covers the case.
 
@@ -143,3 +145,14 @@ that covers the case.
      - Hits have priority. Answers use cycles without a hit, and an entry with
        answers to send asks for write slots, which are such cycles.
      - run ``latency``; pipeline model
+   * - 18
+     - A bus master leaves reset with the slave and starts a transfer in the
+       first ``hclk`` cycle after ``hresetn`` rises. The slave's synchronizer
+       still holds it in reset for three edges, so the read gets OKAY with
+       stale data and a write is lost.
+     - medium
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
+       requires, and the slave takes it as a synchronous reset without a
+       synchronizer. ``hreadyout`` and ``hresp`` come from registers that reset
+       to ready and OKAY.
+     - run ``reset_fabric``
