@@ -295,9 +295,12 @@ read-only register is ignored and answered OKAY.
 Resets
 ------
 
-Both resets are asynchronous and active low. The block synchronizes each in its
-own clock, both as it falls and as it rises, so it takes effect two to three
-cycles of that clock after the pin changes. The clocks must run during reset.
+Both resets are active low, and the clocks must run during reset. The core
+reset ``rst_n`` is asynchronous. The block synchronizes it in each clock, both
+as it falls and as it rises, so it takes effect two to three cycles of that
+clock after the pin changes. The fabric reset ``hresetn`` is the AHB-Lite
+bus's own, released synchronously to ``hclk``, and takes effect at the first
+rising edge of ``hclk`` that samples it.
 
 A core reset (``rst_n`` low) on its own:
 
@@ -319,8 +322,9 @@ A core reset (``rst_n`` low) on its own:
 
 After the core reset ends, every slice writes all 256 sets invalid. For those
 256 cycles ``tcam_rsp_ready`` is 1 and every answer transferred is discarded,
-no search is sent, and no lookup or update is accepted. The first lookup,
-update or search can be transferred in the cycle after the sweep.
+no search is sent, and no lookup or update is accepted. The first lookup or
+search can be transferred in the cycle after the sweep. The update port opens
+once every slice has reported the end of its sweep, three cycles later.
 
 A fabric reset (``hresetn`` low) on its own resets only the AHB slave. The
 slave takes ``hresetn`` at each rising edge of ``hclk``, so ``hreadyout`` is 1

@@ -166,16 +166,28 @@ natural gap in the lookups restarts the count. Sweeps, clears and fills take
 the slots in turn, and clears go lowest set first. A sweep or clear write also
 resets the set's pseudo-LRU row.
 
-Pseudo-LRU is a tree of three bits for each set, in flip-flops. A hit makes its
-way most recent at L4. A fill goes to an invalid way if the set has one, and
-otherwise to the way the tree names.
+Pseudo-LRU is a tree of three bits for each set, in flip-flops. Bit 0 names
+the half that holds the victim (1 for ways 2 and 3), bit 1 the victim among
+ways 0 and 1, and bit 2 the victim among ways 2 and 3. A hit at L4 and a fill
+when it is written both make their way most recent, so the tree then points
+away from it. A sweep or clear write sets the row to 0, which names way 0.
+A way is free for a fill when it is invalid or holds an older epoch, as the
+missing lookup read the set. The fill takes the lowest-numbered free way, and
+the way the tree names when none is free.
+
+For example, after a sweep, four ranges of one set, each missed after the one
+before was installed, go to ways 0, 1, 2 and 3 in that order. A hit on way 0 then leaves the tree
+naming way 2, so the fifth range replaces way 2.
 
 Miss table
 ~~~~~~~~~~
 
 There is at most one entry for an index prefix in a slice. A miss whose index
 prefix has an entry joins that entry's waiting list. Otherwise it takes a free
-entry, which sends one search to the top. Each waiting request holds its tag,
+entry, which sends one search to the top. Entries that wait to search take
+turns: the next search comes from the lowest-numbered waiting entry above the
+one that searched last, or from the lowest-numbered waiting entry when there is
+none above it. Each waiting request holds its tag,
 the destination bits beyond the index (16 bits) and a late flag.
 
 The answer comes back as a fill, matched to the entry by index prefix. It
