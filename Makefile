@@ -139,6 +139,7 @@ ci:
 	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/3_place.v
 	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early build/prc_slice/layout/rev$(REVISION)/3_place.def
 	$(MAKE) early-top
+	$(MAKE) ir-split-cases
 
 .PHONY: ci
 

@@ -440,3 +440,12 @@ Floorplan and power
 
 The floorplan, its derived sizes, the power grid and the split of the IR-drop
 limit between the levels are in the floorplan description.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ea9c17b, whose RTL was last changed in commit
+2432114 (the AHB slave's reset). Both levels have been routed, extracted and
+timed on it in both outline revisions. A later change to ``rtl/`` needs a
+reason from a sign-off or layout report, a review case or a failing test, and
+the commit that makes it names that reason.

@@ -161,3 +161,33 @@ figure.
      - 0
      - 18,831 grid markers
      - 5,558
+   * - `09 <09-slice-rebuilt.rst>`_
+     - 2432114
+     - slice A
+     - sign-off
+     - +33.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 4,593
+   * - `10 <10-top-grid-m7.rst>`_
+     - 27970b2
+     - top A
+     - sign-off ``slack``, ``drc``, ``ir``, ``grid``
+     - +8.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 
+   * - `11 <11-hold-repair-stage.rst>`_
+     - 9a5fb0d
+     - top A, top B
+     - sign-off ``slack``
+     - +5.3, +21.1
+     - 0
+     - +9.1, +8.0
+     - 0
+     - 0
+     - 
