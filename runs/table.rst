@@ -191,3 +191,13 @@ figure.
      - 0
      - 0
      - 
+   * - `12 <12-signoff-all.rst>`_
+     - 351f439 (A), 380f63d (B)
+     - slice A, slice B, top A, top B
+     - sign-off, recorded
+     - +37.7, +25.5, +5.3, +21.1
+     - 0
+     - +7.9, +8.5, +9.1, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592

@@ -10,62 +10,64 @@ and the top `prc_top`, in two outline revisions from one RTL.
 
 ![Revision A of prc_top after routing](doc/images/prc_top_revA.png)
 
-*Revision A of `prc_top` after routing (run 03 of `runs/`, drawn by `make picture-top`): eight slices about
-the spine, lookup pins on the north and south edges, search, update, AHB-Lite,
-clock, reset and scan pins on the west edge.*
+*Revision A of `prc_top` after routing (run 12 of `runs/`, commit e856f4b,
+drawn by `make picture-top`): eight slices about the spine, lookup pins on the
+north and south edges, search, update, AHB-Lite, clock, reset and scan pins on
+the west edge.*
 
-**Status: not signed off.** Neither level has reached SIGNOFF PASS. What is
-open is listed in `signoff/pending` and below.
+**Status: not signed off.** No level has reached SIGNOFF PASS. Every check of
+the sign-off command passes at both levels and in both revisions except the
+mutant bars, and the top's `levels` check, which waits for the slice's PASS.
+The project's own checks (flat timing, scan shift simulation, IR split,
+floorplan, scan and Vt) pass in both revisions. The open items are listed in
+`signoff/pending` and below. The RTL is frozen (see the specification).
 
 ## Targets and results
 
 Each figure names its run. `runs/table.rst` gives the commit that each run
 was built from, and a record of what it decided. Sign-off runs are
-`signoff run signoff/NAME.toml`.
+`signoff run signoff/NAME.toml -D revision=A|B`. Run 12 is the whole sign-off
+of all four configurations from clean checkouts, revision A on the layouts of
+commit e856f4b and revision B on those of commit 9a5fb0d, whose difference
+touches no name in revision B. `runs/12-signoff-all.rst` gives the details.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core clock, setup at SS with OCV, slice | 0.8 ns, slack >= 0 | +43.3 ps | run 04, sign-off |
-| core clock, setup at SS with OCV, top | 0.8 ns, slack >= 0 | +31.5 ps | run 08, sign-off |
-| hold at FF, slice | slack >= 0 | +8.5 ps | run 04, sign-off |
-| hold at FF, top | slack >= 0 | **-6.7 ps** (10 endpoints) | run 08, sign-off, open |
-| lookups per slice with writes pending | >= 1190 per us | 1190.48 per us | bench `workload`, run 04 |
-| hit latency | <= 7 cycles | 5 cycles | bench, every run |
-| update acknowledgement | <= 10 cycles | 7 cycles | bench, longest over the runs |
-| SLVT share | <= 28% of cells | 13.1% (slice) | `scripts/check_vt.py`, run 04 layout |
-| slice utilization, revision A | 51% | 52.4% placed, 53.9% final | floorplan check, run 03; sign-off, run 04 |
-| slice utilization, revision B | 56% | 57.7% placed | run 01 |
-| channels between slices | <= 10 um | 8.64 um | floorplan check, run 03 |
-| static IR drop inside the slice | <= 0.8% | 0.43% | run 04, sign-off (SRAMs at 5 mW each, estimate) |
-| static IR drop, top, with the slices' own power | <= 2.2% | 2.06% | run 08, sign-off (2.24% in run 05 before the denser spine straps) |
-| revision B pins on north, east and west edges | none moved | none moved (1,396 pins) | `make compare-pins`, run 01 |
-| slice cells | about 26,000 | 22,421 synthesized, 28,528 placed with buffers | run 04 |
-| top's own cells | about 16,000 | 22,262 synthesized | synthesis, commit 355833a |
+| Target | Limit | Revision A | Revision B | Source |
+|---|---|---|---|---|
+| setup at SS with OCV, slice | slack >= 0 | +37.7 ps | +25.5 ps | run 12, sign-off |
+| setup at SS with OCV, top | slack >= 0 | +5.3 ps | +21.1 ps | run 12, sign-off |
+| hold at FF, slice | slack >= 0 | +7.9 ps | +8.5 ps | run 12, sign-off |
+| hold at FF, top | slack >= 0 | +9.1 ps | +8.0 ps | run 12, sign-off |
+| flat timing, func and shift, SS and FF | slack >= 0 | setup +8.6 ps, hold +8.7 ps | setup +10.1 ps, hold +5.1 ps | `make flat-timing`, run 12 layouts |
+| lookups per slice with writes pending | >= 1190 per us | 1190.48 per us | same RTL | bench `workload` |
+| hit latency | <= 7 cycles | 5 cycles | same RTL | bench, every run |
+| update acknowledgement | <= 10 cycles | 7 cycles | same RTL | bench, longest over the runs |
+| SLVT share | <= 28% of cells | 8.9% (slice) | | `scripts/check_vt.py`, final slice netlist, run 12 |
+| slice utilization | 51% (A), 56% (B) | 52.5% placed | 57.7% placed | floorplan check, run 12 layouts |
+| channels between slices | <= 10 um | 8.64 um | 8.64 um | floorplan check |
+| static IR drop inside the slice | <= 0.8% | 0.37% | 0.36% | run 12, sign-off (SRAMs at 5 mW each, estimate) |
+| static IR drop, top, with the slices' own power | <= 2.2% | 1.53% | 1.73% | run 12, sign-off |
+| IR drop of both levels added | <= 3% per rail | 1.90% (VDD) | 2.09% (VDD) | `make ir-split`, run 12 |
+| scan chains shift end to end | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top`, run 12 layouts |
+| revision B pins on north, east and west edges | none moved | | none moved (1,396 pins) | `make compare-pins` |
+| mutants caught, all modules | >= 26 of 30 | slice 25, top 23 | same RTL | sign-off `mutants`, bench of commit 7d6bf14 |
+| coverage, lines and branches | >= 90% | slice 100%, top 99.8% and 99.7% | same RTL | sign-off `coverage` |
+| slice cells | about 26,000 | 22,616 synthesized, 29,719 placed with buffers (B) | | run 12 |
+| top's own cells | about 16,000 | 22,201 synthesized | | run 12 |
 
 The SRAM macro's timing view is typical only, so every path through it carries
 sign-off's 10% derate and is an estimate. Its power is taken at the 5 mW a
-macro that the specification gives.
+macro that the specification gives, and the fakeram macro has no layout on
+this machine, so DRC and LVS take it as a black box by its LEF pins.
 
 ## Open items
 
-- Mutants: the bench catches 19 of 30 mutants over all modules in the slice
-  (17 in run 04) and 24 of 30 at the top (run 08), against 26 needed. Most survivors change the pseudo-LRU victim or the way a fill takes,
-  which costs hits but never gives a wrong answer, and no directed test checks
-  eviction yet.
-- Top hold at FF: the slices' `lkp_rsp_ready` inputs miss by up to 6.7 ps at
-  sign-off, while the flow's own timing sees them met, so they need a hold
-  repair on the routed database with extracted parasitics (runs 06 and 08).
-- Top DRC: the grid's stacked vias from M6 to M9 break M7's maximum width and
-  V6 spacing (run 08).
+- Mutants: the bench catches 25 of 30 mutants over all modules in the
+  slice and 23 of 30 at the top, against 26 needed. The survivors are listed
+  in `signoff/pending`.
 - The top's `levels` check waits for the slice's own PASS.
-- The four-state simulation (`make bench-four-state`) passes 10 of 12 runs.
-  `missfill` and `split` stop because the bench drives an unknown key into an
-  accepted lookup. The two-state bench and the gate-level runs at sign-off
-  pass. The layouts of runs 04 to 07 predate the RTL change that fixed the
-  other ten (an unknown set address reaching the pending-clear map).
-- Flat timing across both levels, the scan shift simulation and a check of the
-  IR split between the levels have not been written or run.
-- Revision B has been placed (run 01) but not routed or signed off.
+- The scan shift simulation runs without cell delays, so it shows each chain's
+  connections, length and inversion, and leaves shift timing to static timing
+  of the shift mode. It doesn't compare the order of flops within a chain.
 
 ## Using the repository
 
@@ -77,13 +79,16 @@ protocol models and the design review).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, and the floorplan, scan and Vt checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, and the floorplan, scan and Vt checks |
 | `make bench` | every testbench run in Verilator |
 | `make bench-four-state` | every testbench run in the four-state simulator |
 | `make model` | the two protocol models (needs rumur; outside CI) |
 | `make synth-slice synth-top` | synthesis |
 | `make place-slice place-top` | floorplan, power grid, scan and placement |
-| `make gds-slice gds-top` | clock tree, routing, fill and GDS |
+| `make gds-slice gds-top` | clock tree, routing, hold repair on the extracted layout, fill and GDS |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs and pin order of both levels, in `build/handoff/` |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command at each level, then the project's own checks |
+| `make flat-timing`, `make scan-shift-slice scan-shift-top`, `make ir-split` | the project's own checks of what sign-off doesn't measure |
 | `make REVISION=B ...` | the same for outline revision B |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
