@@ -11,8 +11,9 @@ change between them.
 Views
 -----
 
-``make gds-slice gds-top`` builds, for the revision that ``REVISION`` names
-(A by default), these views under ``build/<level>/layout/rev<revision>/``.
+``make handoff`` builds, for the revision that ``REVISION`` names (A by
+default), the views of both levels and gathers them under
+``build/handoff/rev<revision>/<level>/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,25 +26,29 @@ Views
      - ``prc_top.gds``
    * - abstract
      - ``prc_slice.lef``
-     - not yet built
+     - ``prc_top.lef``
    * - timing, SS, TT and FF
      - ``prc_slice_ss.lib``, ``prc_slice_tt.lib``, ``prc_slice_ff.lib``
-     - not yet built
+     - ``prc_top_ss.lib``, ``prc_top_tt.lib``, ``prc_top_ff.lib``
    * - netlist
      - ``prc_slice.v``
      - ``prc_top.v``
    * - parasitics
-     - ``6_final.spef``
-     - ``6_final.spef``
-   * - placed and routed design
-     - ``prc_slice.def``
-     - ``prc_top.def``
+     - ``prc_slice.spef``
+     - ``prc_top.spef``
+   * - constraints, functional and shift
+     - ``prc_slice_func.sdc``, ``prc_slice_shift.sdc``
+     - ``prc_top_func.sdc``, ``prc_top_shift.sdc``
+   * - pin order (pin, edge, layer, centre in um)
+     - ``prc_slice_pins.txt``
+     - ``prc_top_pins.txt``
 
-The constraints by mode are ``constraints/prc_<level>_func.sdc`` and
-``constraints/prc_<level>_shift.sdc``. The slice's timing views are written
-one corner to a session, from the functional constraints without the driving
-cell, so that no arc counts the clock port's driver. The top's own abstract and
-timing views, and a pin-order file, are still to be written.
+The timing views are written one corner to a session from the routed and
+extracted layout, with the functional constraints without the driving cell, so
+that no arc counts the clock port's driver. The top's views time the slices by
+their own views, so a path inside a slice is in the slice's view only. Flat
+timing of the whole block (``make flat-timing``) reads each slice copy's
+netlist and parasitics.
 
 Pins
 ----
@@ -59,9 +64,11 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.25 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. Both
-must run while their reset is asserted, because the resets are synchronized
-for assertion as well as release. Each reset takes effect two or three cycles of
-its own clock after the pin changes.
+must run while their reset is asserted. ``rst_n`` is synchronized for
+assertion as well as release and takes effect two or three ``clk`` cycles
+after the pin changes. ``hresetn`` is the AHB-Lite bus's reset, which must be
+released synchronously to ``hclk``, with the timing of the bus's other inputs,
+and takes effect at the first ``hclk`` edge that samples it.
 
 Port budgets are 320 ps for lookups, 440 ps for the TCAM, 360 ps for updates
 and 1.25 ns for AHB-Lite, each counted from the mean clock arrival at the
