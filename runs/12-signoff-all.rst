@@ -3,9 +3,10 @@
 
 Each configuration was signed off whole with ``--record``, from clean
 checkouts: revision A from commit 351f439 (layouts of commit e856f4b),
-revision B from commit 380f63d (layouts built by the flow of commit 9a5fb0d,
-whose later change, the names of added port buffers, touches no name in
-revision B). The testbench in these runs is that of commit 380f63d. A first
+revision B from commit 380f63d (layouts built by the flow of commit 9a5fb0d;
+rebuilt afterwards by the flow of commit e856f4b, whose change names added
+port buffers without brackets, both levels' final DEF and netlist came out the
+same, line for line). The testbench in these runs is that of commit 380f63d. A first
 run of the top of revision A was stopped by the kernel's out-of-memory killer
 with four sign-off runs side by side, and a second was stopped because its
 DRC, at three windows in parallel, would have run four hours. The third ran

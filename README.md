@@ -28,8 +28,8 @@ Each figure names its run. `runs/table.rst` gives the commit that each run
 was built from, and a record of what it decided. Sign-off runs are
 `signoff run signoff/NAME.toml -D revision=A|B`. Run 12 is the whole sign-off
 of all four configurations from clean checkouts, revision A on the layouts of
-commit e856f4b and revision B on those of commit 9a5fb0d, whose difference
-touches no name in revision B. `runs/12-signoff-all.rst` gives the details.
+commit e856f4b and revision B on those of commit 9a5fb0d. Revision B rebuilt
+by the later flow gives the same DEF and netlist at both levels. `runs/12-signoff-all.rst` gives the details.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
