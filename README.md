@@ -68,6 +68,12 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 - The scan shift simulation runs without cell delays, so it shows each chain's
   connections, length and inversion, and leaves shift timing to static timing
   of the shift mode. It doesn't compare the order of flops within a chain.
+- The bench's check of an AHB-Lite access in the first cycle after `hresetn`
+  rises was not seen to fail: run against the earlier slave, which passed
+  `hresetn` through a synchronizer, it still passed.
+- The specification doesn't yet say which free miss entry a miss takes, when
+  the pseudo-LRU tree is read for a fill's victim, or what counts as a natural
+  gap in the lookups, so the bench avoids those cases.
 
 ## Using the repository
 
