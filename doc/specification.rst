@@ -162,7 +162,8 @@ L3 and must still miss.
 The writer takes any cycle with L0 empty. After 20 accepted lookups in a row,
 ``lkp_req_ready`` goes low for one cycle if any write is pending (a sweep, a
 clear, a fill, or a miss answer waiting for a free response cycle), and a
-natural gap in the lookups restarts the count. Sweeps, clears and fills take
+natural gap in the lookups, any cycle in which no lookup is accepted,
+restarts the count. Sweeps, clears and fills take
 the slots in turn, and clears go lowest set first. A sweep or clear write also
 resets the set's pseudo-LRU row.
 
@@ -173,7 +174,9 @@ when it is written both make their way most recent, so the tree then points
 away from it. A sweep or clear write sets the row to 0, which names way 0.
 A way is free for a fill when it is invalid or holds an older epoch, as the
 missing lookup read the set. The fill takes the lowest-numbered free way, and
-the way the tree names when none is free.
+the way the tree names when none is free. The tree is read when the fill
+reaches the head of the write queue, one cycle before it is written, so hits
+between the miss and the fill count.
 
 For example, after a sweep, four ranges of one set, each missed after the one
 before was installed, go to ways 0, 1, 2 and 3 in that order. A hit on way 0 then leaves the tree
@@ -183,8 +186,8 @@ Miss table
 ~~~~~~~~~~
 
 There is at most one entry for an index prefix in a slice. A miss whose index
-prefix has an entry joins that entry's waiting list. Otherwise it takes a free
-entry, which sends one search to the top. Entries that wait to search take
+prefix has an entry joins that entry's waiting list. Otherwise it takes the
+lowest-numbered free entry, which sends one search to the top. Entries that wait to search take
 turns: the next search comes from the lowest-numbered waiting entry above the
 one that searched last, or from the lowest-numbered waiting entry when there is
 none above it. Each waiting request holds its tag,

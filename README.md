@@ -71,9 +71,9 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 - The bench's check of an AHB-Lite access in the first cycle after `hresetn`
   rises was not seen to fail: run against the earlier slave, which passed
   `hresetn` through a synchronizer, it still passed.
-- The specification doesn't yet say which free miss entry a miss takes, when
-  the pseudo-LRU tree is read for a fill's victim, or what counts as a natural
-  gap in the lookups, so the bench avoids those cases.
+- The bench doesn't check which free miss entry a miss takes or when the
+  pseudo-LRU tree is read for a fill's victim. The specification states both,
+  but did not when the bench was written, so its cases avoid them.
 
 ## Using the repository
 
