@@ -34,6 +34,8 @@ scan-shift-top:
 # Each case breaks links in a copy of one level's netlist, named by its
 # folder. It passes only when the check fails on exactly the chains that the
 # case breaks, so that a run which stops for another reason does not count.
+# A case that only exchanges flops must also pass the shift through, to show
+# that the order check alone finds it.
 SCAN_BROKEN_CASES := $(subst /,-,$(basename $(patsubst tests/cases/scan/%,%,$(wildcard tests/cases/scan/*/*.txt))))
 
 scan-shift-broken: $(addprefix scan-shift-broken-,$(SCAN_BROKEN_CASES))
@@ -51,4 +53,11 @@ scan-shift-broken-%:
 	    exit 1; \
 	fi; \
 	grep -qx "SCAN FAIL $(call scan_case_level,$*): [0-9]* of [0-9]* chains fail ($$chains)" $$work/scan_shift.log \
-	    || { echo "scan shift: the broken copy $* did not fail on chains $$chains alone"; exit 1; }
+	    || { echo "scan shift: the broken copy $* did not fail on chains $$chains alone"; exit 1; }; \
+	kinds=$$(awk '!/^#/ && NF {print $$1}' $$case | sort -u | paste -sd' '); \
+	if [ "$$kinds" = exchange ]; then \
+	    grep -qx "scan shift: shift through fails on chains none" $$work/scan_shift.log \
+	        || { echo "scan shift: the broken copy $* failed the shift through as well"; exit 1; }; \
+	    grep -qx "scan shift: flop order fails on chains $$chains" $$work/scan_shift.log \
+	        || { echo "scan shift: the broken copy $* did not fail the order on chains $$chains"; exit 1; }; \
+	fi

@@ -22,6 +22,7 @@ CELL_SUFFIX = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$")
 PERIOD_NS = 10
 CLOCK_PORTS = ("clk", "hclk")
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
 class ScanError(Exception):
@@ -89,13 +90,16 @@ def check_scan_flops(label, chains, cells):
 
 
 def expected_chains(level, layout, slice_layout, netlists):
-    """Chain number to (clock, length). SDFH has only QN, so the parity of the length is the inversion."""
+    """Chain number to (clock, flops from scan_in to scan_out), each flop as its instance path below the level.
+
+    SDFH has only QN, so every flop inverts and the parity of the length is the inversion.
+    """
     slice_chains = read_chains(Path(slice_layout) / "scan_chains.txt")
     check_scan_flops("prc_slice", slice_chains, netlists["prc_slice"][2])
     if sorted(slice_chains) != [0, 1, 2, 3]:
         raise ScanError(f"prc_slice: chains {sorted(slice_chains)}, expected 0 to 3")
     if level == "prc_slice":
-        return {chain: (clock, len(flops)) for chain, (clock, flops) in slice_chains.items()}
+        return {chain: (clock, [(flop,) for flop in flops]) for chain, (clock, flops) in slice_chains.items()}
 
     top_chains = read_chains(Path(layout) / "scan_chains.txt")
     top_cells = netlists["prc_top"][2]
@@ -111,17 +115,21 @@ def expected_chains(level, layout, slice_layout, netlists):
     for column in range(4):
         for k in range(4):
             clock, flops = slice_chains[k]
-            chains[4 * column + k] = (clock, 2 * len(flops))
+            chains[4 * column + k] = (clock, [(f"u_slice{index}", flop)
+                                              for index in (column, column + 4) for flop in flops])
     for chain, (clock, flops) in top_chains.items():
-        chains[chain] = (clock, len(flops))
+        chains[chain] = (clock, [(flop,) for flop in flops])
     return chains
 
 
-def break_chain(text, chains, kind, chain, position, label):
-    """A copy of the netlist text with one link of a chain cut or two links swapped."""
+def break_chain(text, chains, kind, chain, positions, label):
+    """A copy of the netlist text with one link of a chain cut, two links swapped or two flops exchanged."""
     flops = chains[chain][1]
-    if not 0 < position < len(flops) - 1:
-        raise ScanError(f"break: chain {chain} has no inner flop {position}")
+    for position in positions:
+        if not 0 < position < len(flops) - 1:
+            raise ScanError(f"break: chain {chain} has no inner flop {position}")
+    if len(positions) != (2 if kind == "exchange" else 1):
+        raise ScanError(f"break: {kind} takes {2 if kind == 'exchange' else 1} positions, not {len(positions)}")
 
     def scan_input(name):
         written = "\\" + name if re.search(r"\W", name) else name
@@ -132,20 +140,41 @@ def break_chain(text, chains, kind, chain, position, label):
             raise ScanError(f"break: found {len(found)} instances of {name}")
         return found[0]
 
+    def reconnect(nets):
+        edited = text
+        matches = {position: scan_input(flops[position]) for position in nets}
+        for position in sorted(nets, key=lambda position: matches[position].start(2), reverse=True):
+            match = matches[position]
+            edited = edited[:match.start(2)] + nets[position] + edited[match.end(2):]
+        return edited
+
+    position = positions[0]
     if kind == "cut":
         match = scan_input(flops[position])
         print(f"break: {label} chain {chain} flop {position} ({flops[position]}) "
               f"has its scan input {match.group(2)} cut")
         return text[:match.start(2)] + text[match.end(2):]
     if kind == "swap":
-        first = scan_input(flops[position])
-        second = scan_input(flops[position + 1])
+        first = scan_input(flops[position]).group(2)
+        second = scan_input(flops[position + 1]).group(2)
         print(f"break: {label} chain {chain} flops {position} and {position + 1} swap their scan inputs "
-              f"{first.group(2)} and {second.group(2)}")
-        edits = [(first, second.group(2)), (second, first.group(2))]
-        for match, net in sorted(edits, key=lambda edit: edit[0].start(2), reverse=True):
-            text = text[:match.start(2)] + net + text[match.end(2):]
-        return text
+              f"{first} and {second}")
+        return reconnect({position: second, position + 1: first})
+    if kind == "exchange":
+        # Only scan inputs are moved, so the two flops change places in the
+        # chain and its length and inversion stay as they were
+        first, second = sorted(positions)
+        if first == second:
+            raise ScanError(f"break: chain {chain} cannot exchange flop {first} with itself")
+        link = {index: scan_input(flops[index]).group(2) for index in (first, first + 1, second, second + 1)}
+        if second == first + 1:
+            nets = {second: link[first], first: link[second + 1], second + 1: link[first + 1]}
+        else:
+            nets = {second: link[first], first + 1: link[second + 1],
+                    first: link[second], second + 1: link[first + 1]}
+        print(f"break: {label} chain {chain} flops {first} ({flops[first]}) and {second} ({flops[second]}) "
+              f"exchange places")
+        return reconnect(nets)
     raise ScanError(f"break: unknown kind {kind}")
 
 
@@ -185,7 +214,13 @@ def write_cell_models(kit, work, netlists):
     return [str(path) for path in files] + [str(wrappers)]
 
 
-def write_testbench(work, module, ports, chains, cycles, seed):
+def reference(path):
+    """Hierarchical name of a flop's QN pin below the testbench."""
+    parts = ["dut"] + [part if SIMPLE_NAME.match(part) else "\\" + part + " " for part in path] + ["QN"]
+    return ".".join(parts)
+
+
+def write_testbench(work, module, ports, chains, cycles, samples, seed):
     """Testbench and pattern file. Each line of the pattern is one cycle, scan_in[N-1] first."""
     scan_in = [width for direction, width, name in ports if name == "scan_in"]
     scan_out = [width for direction, width, name in ports if name == "scan_out"]
@@ -214,10 +249,21 @@ def write_testbench(work, module, ports, chains, cycles, seed):
             connections.append(".scan_out(scan_out)")
         elif direction == "input":
             connections.append(f".{name}({port_width}'d0)")
+
+    # One vector of QN values per chain, scan_in side in the most significant bit
+    states = []
+    displays = []
+    for chain in sorted(chains):
+        flops = chains[chain][1]
+        names = (",\n" + " " * 8).join(reference(path) for path in flops)
+        states.append(f"    wire [{len(flops) - 1}:0] state_{chain} = {{\n        {names}\n    }};\n")
+        displays.append(f'                $display("STATE %0d {chain} %b", cycle, state_{chain});')
+
     text = f"""`timescale 1ns/1ps
 module scan_shift_tb;
 
     localparam CYCLES = {cycles};
+    localparam SAMPLES = {samples};
 
     reg              clock = 1'b0;
     reg  [{width - 1}:0]      scan_in = {width}'d0;
@@ -229,13 +275,18 @@ module scan_shift_tb;
         {(','+chr(10)+'        ').join(connections)}
     );
 
-    // Both clocks rise at 5 ns in every 10 ns. The output is read and the
-    // next bit is driven while the clock is low.
+{chr(10).join(states)}
+    // Both clocks rise at 5 ns in every 10 ns. The output and, in the last
+    // cycles, every flop are read and the next bit is driven while the clock
+    // is low.
     initial begin
         $readmemb("{pattern_file.resolve()}", pattern);
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
             #{PERIOD_NS / 4};
             $display("OUT %0d %b", cycle, scan_out);
+            if (cycle >= CYCLES - SAMPLES) begin
+{chr(10).join(displays)}
+            end
             scan_in = pattern[cycle];
             #{PERIOD_NS / 4};
             clock = 1'b1;
@@ -253,8 +304,11 @@ endmodule
     return str(testbench), pattern
 
 
-def read_outputs(log, width, cycles):
+def read_outputs(log, chains, cycles, samples):
+    """Scan outputs by cycle, scan_out[0] first, and flop states by (cycle, chain), scan_in side first."""
+    width = len(chains)
     outputs = {}
+    states = {}
     done = False
     for line in Path(log).read_text().splitlines():
         match = re.match(r"OUT (\d+) ([01xzXZ]+)$", line.strip())
@@ -263,13 +317,25 @@ def read_outputs(log, width, cycles):
             if len(bits) != width:
                 raise ScanError(f"{log}: line '{line.strip()}' has {len(bits)} bits, expected {width}")
             outputs[int(match.group(1))] = bits[::-1]
+            continue
+        match = re.match(r"STATE (\d+) (\d+) ([01xzXZ]+)$", line.strip())
+        if match:
+            cycle, chain, bits = int(match.group(1)), int(match.group(2)), match.group(3).lower()
+            if chain not in chains or len(bits) != len(chains[chain][1]):
+                raise ScanError(f"{log}: state of chain {chain} in cycle {cycle} has {len(bits)} bits")
+            states[cycle, chain] = bits
         elif line.strip() == f"SHIFT DONE {cycles}":
             done = True
+        elif line.startswith(("OUT", "STATE")):
+            raise ScanError(f"{log}: cannot parse '{line.strip()[:80]}'")
     if not done:
         raise ScanError(f"{log}: the simulation did not reach its end")
     if sorted(outputs) != list(range(cycles)):
         raise ScanError(f"{log}: {len(outputs)} output lines for {cycles} cycles")
-    return [outputs[cycle] for cycle in range(cycles)]
+    expected = {(cycle, chain) for cycle in range(cycles - samples, cycles) for chain in chains}
+    if set(states) != expected:
+        raise ScanError(f"{log}: {len(states)} state lines, expected {len(expected)}")
+    return [outputs[cycle] for cycle in range(cycles)], states
 
 
 def find_delay(pattern, outputs, chain, source, margin):
@@ -284,10 +350,11 @@ def find_delay(pattern, outputs, chain, source, margin):
 
 
 def judge(chains, pattern, outputs, margin):
+    """Chains whose scan output is not their scan input, delayed by the length and inverted by its parity."""
     failures = []
     cycles = len(outputs)
     for chain in sorted(chains):
-        clock, length = chains[chain]
+        clock, length = chains[chain][0], len(chains[chain][1])
         inversion = length % 2
         unknown = [cycle for cycle in range(length, cycles) if outputs[cycle][chain] not in "01"]
         wrong = [cycle for cycle in range(length, cycles) if outputs[cycle][chain] in "01"
@@ -315,6 +382,57 @@ def judge(chains, pattern, outputs, margin):
     return failures
 
 
+def judge_order(chains, pattern, states):
+    """Chains on which a flop does not hold the bits of its own position.
+
+    Flop p from scan_in has captured scan_in p cycles before the last edge,
+    through p + 1 inverting stages. Its bits over the sampled cycles are its
+    signature, and each position needs one of its own, or an exchange of two
+    flops could hold the same bits.
+    """
+    sampled = sorted({cycle for cycle, chain in states})
+    failures = []
+    for chain in sorted(chains):
+        flops = chains[chain][1]
+        signatures = ["".join(str(pattern[cycle - 1 - position][chain] ^ (position + 1) % 2) for cycle in sampled)
+                      for position in range(len(flops))]
+        owner = {signature: position for position, signature in enumerate(signatures)}
+        if len(owner) != len(flops):
+            raise ScanError(f"chain {chain}: {len(flops) - len(owner)} positions share a signature over "
+                            f"{len(sampled)} cycles, so the order check cannot decide. Give more --samples.")
+
+        unknown = []
+        misplaced = []
+        for position in range(len(flops)):
+            seen = "".join(states[cycle, chain][position] for cycle in sampled)
+            if seen == signatures[position]:
+                continue
+            if set(seen) - set("01"):
+                unknown.append(position)
+            else:
+                misplaced.append((position, owner.get(seen)))
+
+        if not unknown and not misplaced:
+            print(f"chain {chain:2d} order of {len(flops):4d} flops: pass")
+            continue
+        reasons = []
+        if misplaced:
+            reasons.append(f"{count_flops(len(misplaced))} out of place")
+        if unknown:
+            reasons.append(f"{count_flops(len(unknown))} unknown from position {unknown[0]} "
+                           f"({'/'.join(flops[unknown[0]])})")
+        print(f"chain {chain:2d} order of {len(flops):4d} flops: FAIL, {' and '.join(reasons)}")
+        for position, source in misplaced[:4]:
+            held = f"position {source}" if source is not None else "no position"
+            print(f"    flop {position} ({'/'.join(flops[position])}) holds the bits of {held}")
+        failures.append(chain)
+    return failures
+
+
+def count_flops(count):
+    return f"{count} flop" if count == 1 else f"{count} flops"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a final netlist")
     parser.add_argument("--level", required=True, choices=["prc_slice", "prc_top"])
@@ -326,6 +444,8 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command, in which @FILES@, @TOP@ and @SEED@ are replaced")
     parser.add_argument("--margin", type=int, default=64, help="cycles beyond the longest chain")
+    parser.add_argument("--samples", type=int, default=48,
+                        help="last cycles in which every flop is read, at most the margin")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     parser.add_argument("--break", dest="breaks", default=None,
@@ -352,17 +472,20 @@ def main():
                 fields = line.split("#")[0].split()
                 if not fields:
                     continue
-                if len(fields) != 3:
+                if len(fields) not in (3, 4) or not all(field.isdigit() for field in fields[1:]):
                     raise ScanError(f"{options.breaks}: cannot parse '{line}'")
-                text = break_chain(text, level_chains, fields[0], int(fields[1]), int(fields[2]), options.level)
+                text = break_chain(text, level_chains, fields[0], int(fields[1]),
+                                   [int(field) for field in fields[2:]], options.level)
             paths[options.level] = work / f"{options.level}_broken.v"
             paths[options.level].write_text(text)
             netlists[options.level] = (module, ports, cells, text)
 
-        longest = max(length for clock, length in chains.values())
+        if not 0 < options.samples <= options.margin:
+            raise ScanError(f"--samples {options.samples} must be from 1 to the margin, {options.margin}")
+        longest = max(len(flops) for clock, flops in chains.values())
         cycles = longest + options.margin
         models = write_cell_models(options.kit, work, [netlist[3] for netlist in netlists.values()])
-        testbench, pattern = write_testbench(work, module, ports, chains, cycles, options.seed)
+        testbench, pattern = write_testbench(work, module, ports, chains, cycles, options.samples, options.seed)
         files = work / "files.f"
         files.write_text("\n".join([testbench] + [str(path) for path in paths.values()] + models
                                    + [options.sram_model]) + "\n")
@@ -383,8 +506,9 @@ def main():
             print("".join(log.read_text().splitlines(keepends=True)[-20:]), end="")
             raise ScanError(f"the simulator exited {status}")
 
-        outputs = read_outputs(log, len(chains), cycles)
-        failures = judge(chains, pattern, outputs, options.margin)
+        outputs, states = read_outputs(log, chains, cycles, options.samples)
+        shift_failures = judge(chains, pattern, outputs, options.margin)
+        order_failures = judge_order(chains, pattern, states)
     except (ScanError, OSError) as error:
         print(f"scan shift: {error}")
         print(f"scan shift: took {time.time() - begin:.0f} s")
@@ -393,12 +517,17 @@ def main():
 
     print(f"scan shift: took {time.time() - begin:.0f} s")
 
-    lengths = " ".join(f"{chain}:{chains[chain][1]}" for chain in sorted(chains))
+    for label, failing in (("shift through", shift_failures), ("flop order", order_failures)):
+        listed = " ".join(str(chain) for chain in failing) or "none"
+        print(f"scan shift: {label} fails on chains {listed}")
+
+    failures = sorted(set(shift_failures) | set(order_failures))
+    lengths = " ".join(f"{chain}:{len(chains[chain][1])}" for chain in sorted(chains))
     if failures:
         failing = " ".join(str(chain) for chain in failures)
         print(f"SCAN FAIL {options.level}: {len(failures)} of {len(chains)} chains fail ({failing})")
         return 1
-    print(f"SCAN PASS {options.level}: {len(chains)} chains, lengths {lengths}")
+    print(f"SCAN PASS {options.level}: {len(chains)} chains with every flop in its place, lengths {lengths}")
     return 0
 
 

@@ -47,7 +47,7 @@ by the later flow gives the same DEF and netlist at both levels. `runs/12-signof
 | static IR drop inside the slice | <= 0.8% | 0.37% | 0.36% | run 12, sign-off (SRAMs at 5 mW each, estimate) |
 | static IR drop, top, with the slices' own power | <= 2.2% | 1.53% | 1.73% | run 12, sign-off |
 | IR drop of both levels added | <= 3% per rail | 1.90% (VDD) | 2.09% (VDD) | `make ir-split`, run 12 |
-| scan chains shift end to end | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top`, run 12 layouts |
+| scan chains shift end to end, every flop in its place | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top`, run 12 layouts |
 | revision B pins on north, east and west edges | none moved | | none moved (1,396 pins) | `make compare-pins` |
 | mutants caught, all modules | >= 26 of 30 | slice 25, top 23 | same RTL | sign-off `mutants`, bench of commit 7d6bf14 |
 | coverage, lines and branches | >= 90% | slice 100%, top 99.8% and 99.7% | same RTL | sign-off `coverage` |
@@ -66,8 +66,8 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   in `signoff/pending`.
 - The top's `levels` check waits for the slice's own PASS.
 - The scan shift simulation runs without cell delays, so it shows each chain's
-  connections, length and inversion, and leaves shift timing to static timing
-  of the shift mode. It doesn't compare the order of flops within a chain.
+  connections, length, inversion and flop order, and leaves shift timing to
+  static timing of the shift mode.
 - The bench's check of an AHB-Lite access in the first cycle after `hresetn`
   rises was not seen to fail: run against the earlier slave, which passed
   `hresetn` through a synchronizer, it still passed.
