@@ -282,7 +282,9 @@ Response merger
 ~~~~~~~~~~~~~~~
 
 Hits have priority at the response port. Answers from the TCAM leave in cycles
-without a hit. Under a full hit load the only such cycles are the write slots,
+without a hit, one in every cycle in which the port can take a response and no
+hit is waiting, so the answers that one fill gives to several waiting requests
+leave on consecutive cycles when no lookup hits meanwhile. Under a full hit load the only such cycles are the write slots,
 so an entry with answers to send asks for slots until it has sent them. This
 bounds the hit latency at five cycles with the port ready, and still lets every
 answer out. Hits that meet a stalled port wait in a response queue, and
