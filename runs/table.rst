@@ -201,3 +201,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592
+   * - `13 <13-signoff-pass.rst>`_
+     - 9d9d7ac (slices), 951a4f7 (tops)
+     - slice A, slice B, top A, top B
+     - sign-off, recorded, PASS
+     - +37.7, +25.5, +5.3, +21.1
+     - 0
+     - +7.9, +8.5, +9.1, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592
