@@ -353,6 +353,85 @@ in cycle 6. Each cycle that a slice waits for a counted hit to leave adds one.
 The limit of 10 leaves four cycles for those hits, and with every response
 port ready they leave within two.
 
+Two marks decide whether an answer is installed: the merge entry's, sent with
+the fill as ``fu_noinstall``, and the slice's own miss-entry mark. A slice
+drops the fill if either is set. The cycles below count from the edges at
+which the ports accept a lookup (cycle *a*) and an update (cycle *u*), with the
+block otherwise idle and every port ready, and output cycles are the edges at
+which the output is first valid, as at the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Search of a lookup that misses and opens a miss entry
+   * - *a* + 4
+     - L4 finds the miss and the entry is opened
+   * - *a* + 6
+     - the entry's search is loaded into the slice's search register
+       (the search has left the slice)
+   * - *a* + 9
+     - the search is in the centre arbiter's register
+   * - *a* + 11
+     - the merge table opens an entry for it
+   * - *a* + 12
+     - ``tcam_req_valid``
+
+The update marks every merge entry opened by cycle *u* + 1, and its message,
+which reaches the slices in cycle *u* + 3, marks every miss entry whose search
+left the slice by cycle *u* + 2. So with one lookup and one update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup accepted
+     - Merge mark
+     - Slice mark
+     - Answer installed
+     - Answer from
+   * - *a* <= *u* - 10
+     - set
+     - set
+     - no
+     - the table that the TCAM held when it took the search
+   * - *u* - 9 <= *a* <= *u* - 4
+     - clear
+     - set
+     - no
+     - the new table
+   * - *a* >= *u* - 3
+     - clear
+     - clear
+     - yes
+     - the new table
+
+In the middle row only the slice's mark is set: the search was on its way
+through the top when the update was accepted, so the TCAM answers it from the
+new table, but the slice can't tell that from a search that left earlier and
+drops the fill. A later lookup of the same key misses and searches again. The
+same holds across slices. If a slice's search joins a merge entry that another
+slice opened after the update, each slice installs the answer or not by its own
+mark. For example, with the TCAM holding its answer, a lookup accepted in
+slice 0 at *u* - 6 and one of the same key accepted in slice 1 at *u* - 2 share
+one search, and only slice 1 installs its answer.
+
+The reverse never happens, because a slice in a merge entry's mask sent its
+search before the merge mark was set, and the update message reaches that
+slice two cycles later, ahead of any fill (no fill leaves in the cycle of an
+update message or the next), while its entry is still searching. So every fill
+that carries ``fu_noinstall`` also finds its slice's entry marked. Both marks
+are kept: the merge mark keeps searches from joining a marked entry, and the
+slice mark holds back late joiners.
+
+A lookup that joins a marked entry is answered by exactly one more search. If
+the first answer is transferred at ``tcam_rsp`` in cycle *t*, the entry sends
+its repeat search, which reaches ``tcam_req_valid`` in cycle *t* + 18, and the
+late lookup's answer is at the response port 9 cycles after the answer to the
+repeat search is transferred. Every answer leaves the port 9 cycles after its
+TCAM answer is transferred in an idle block. The TCAM receives two searches for
+the prefix in all, and the second answer, which no mark holds back, is
+installed.
+
 The epoch is 4 bits, so a line could hit again after 16 changes. Every change
 starts a sweep in each slice that writes every set invalid through the write
 slots. The engine moves the epoch to a value only when a sweep that began after
