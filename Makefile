@@ -80,6 +80,26 @@ $(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha | $(TOP_SYNTH_INPUTS)
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
+# Size of each top unit, synthesized alone with the top's settings, for the
+# specification's size table. The sum differs from the flat top by what the
+# boundaries hide from the optimizer.
+TOP_UNITS := prc_top_column prc_top_arbiter prc_top_merge_table prc_top_fill_return prc_top_update \
+    prc_top_tcam_ports prc_top_update_ports prc_top_registers prc_ahb_slave prc_top_reset
+TOP_UNIT_DIR := build/prc_top/units
+top_unit_summaries := $(foreach unit,$(TOP_UNITS),$(TOP_UNIT_DIR)/$(unit)/summary.txt)
+
+$(TOP_UNIT_DIR)/%/summary.txt: $(TOP_RTL) constraints/prc_top_units.sdc tools/synth.tcl
+	$(call synthesize,$*,$(TOP_UNIT_DIR)/$*,$(TOP_RTL),constraints/prc_top_units.sdc,prc_slice,)
+
+top-units: $(top_unit_summaries)
+	@printf '%-22s %7s %7s %11s\n' unit cells flops area_um2
+	@for unit in $(TOP_UNITS); do \
+	    summary=$(TOP_UNIT_DIR)/$$unit/summary.txt; \
+	    printf '%-22s %7s %7s %11s\n' $$unit $$(awk '$$1 == "cells" || $$1 == "flops" || $$1 == "cell_area_um2" {print $$2}' $$summary); \
+	done
+
+.PHONY: top-units
+
 # Equivalence of each synthesized netlist with its RTL
 SLICE_EQUIV_INPUTS := $(SLICE_RTL) tools/equiv_prc_slice.yaml tools/tools.mk
 TOP_EQUIV_INPUTS := $(TOP_RTL) tools/equiv_prc_top.yaml tools/tools.mk
@@ -143,21 +163,55 @@ ci:
 
 .PHONY: ci
 
-# Sign-off of one revision: both levels rebuilt to GDS, the sign-off command
-# at each level (the slice first, since the top's levels check reads its
-# report), then the project's own checks of what the command doesn't measure.
-# Every step runs, and the target fails if any of them failed.
+# Sign-off of both revisions: synthesis once, then each revision on its own
+# cores, both levels rebuilt to GDS, the sign-off command at each level (the
+# slice first, since the top's levels check reads its report), then the
+# project's own checks of what the command doesn't measure. Every step runs,
+# and the target fails if any of them failed. The layout keeps four threads,
+# so that it repeats the recorded runs exactly. SIGNOFF_FLAGS can add --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 6
+SIGNOFF_LOGS := build/signoff-logs
+signoff_cpus_A := 0-6
+signoff_cpus_B := 7-13
+
 signoff:
+	$(MAKE) synth-slice synth-top
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	for revision in A B; do \
+	    echo "signoff: revision $$revision, log in $(SIGNOFF_LOGS)/rev$$revision.log"; \
+	    cpus=$$([ $$revision = A ] && echo $(signoff_cpus_A) || echo $(signoff_cpus_B)); \
+	    $(MAKE) --no-print-directory signoff-revision REVISION=$$revision \
+	        CPUS=$$cpus THREADS=4 > $(SIGNOFF_LOGS)/rev$$revision.log 2>&1 & \
+	    eval "job_$$revision=$$!"; \
+	done; \
+	status=0; \
+	wait $$job_A || status=1; \
+	wait $$job_B || status=1; \
+	for revision in A B; do \
+	    echo "signoff: revision $$revision"; \
+	    grep -E '^(SIGNOFF |signoff: |ok |FAIL|flat_timing|ir_split)' $(SIGNOFF_LOGS)/rev$$revision.log; \
+	done; \
+	echo "signoff: both revisions took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+slice_final_netlist = build/prc_slice/layout/rev$(REVISION)/prc_slice.v
+top_final_netlist = build/prc_top/layout/rev$(REVISION)/prc_top.v
+
+signoff-revision:
 	$(MAKE) gds-slice abstract-slice gds-top abstract-top
 	@status=0; \
-	signoff run signoff/prc_slice.toml -j $(THREADS) -D revision=$(REVISION) || status=1; \
-	signoff run signoff/prc_top.toml -j $(THREADS) -D revision=$(REVISION) || status=1; \
+	taskset -c $(CPUS) signoff run signoff/prc_slice.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
+	taskset -c $(CPUS) signoff run signoff/prc_top.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	echo "signoff: Vt share of the final slice netlist"; \
-	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/prc_slice.v || status=1; \
+	echo "signoff: Vt share of each final netlist and of the block as placed"; \
+	python3 scripts/check_vt.py $(slice_final_netlist) $(top_final_netlist) \
+	    --block $(top_final_netlist) $(slice_final_netlist) || status=1; \
+	echo "signoff: revision $(REVISION) $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff signoff-revision

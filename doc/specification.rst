@@ -323,6 +323,82 @@ sets are seen by every later fill. Fills, clears and epoch changes reach each sl
 ordered channel, which never stalls, because fills are sent only against
 credits for the slice's write queue.
 
+Size of the top
+~~~~~~~~~~~~~~~
+
+The requirements estimate 16,000 cells for the top's own logic. It
+synthesizes to 22,201 cells (8,362 flip-flops and 124 clock gates), and we
+plan with 22,200. The table gives each unit synthesized alone with the top's
+settings (``make top-units``). A unit alone has no delays on its ports and is
+mapped for area there, so the sum, 22,661, is 2% above the top synthesized
+whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells each
+     - Flip-flops each
+   * - merge table
+     - 1
+     - 10,281
+     - 3,215
+   * - column (2-to-1 stage, queues, channel and status registers)
+     - 4
+     - 1,524
+     - 868
+   * - registers and counters
+     - 1
+     - 3,360
+     - 706
+   * - fill return
+     - 1
+     - 1,177
+     - 470
+   * - TCAM ports
+     - 1
+     - 698
+     - 213
+   * - centre arbiter
+     - 1
+     - 367
+     - 86
+   * - update ports
+     - 1
+     - 224
+     - 97
+   * - route-update engine
+     - 1
+     - 205
+     - 29
+   * - AHB-Lite slave
+     - 1
+     - 197
+     - 56
+   * - reset registers
+     - 1
+     - 56
+     - 18
+
+Three units exceed what the estimate left for them. The merge table is almost
+half the top. Each of its 32 entries keeps the whole 77-bit key and the slice
+mask in flip-flops, because every search and every update is compared with all
+32 keys in one cycle and the kit has no memory with a compare port. The 32
+comparators and the read of a fill's key and mask by identifier take most of
+its other cells. Each column holds two four-deep queues of 78-bit searches and
+the 123-bit channel register, which is the register stage that the spine's
+length needs (see Timing budgets). The registers hold 20 event counters of 32
+bits with their incrementers.
+
+As placed, revision A's block holds 264,365 cells without taps and fill:
+eight slices of 28,981 and the top's 32,517, against the requirements'
+estimate of 224,000. Revision B's holds 271,542 (slices of 29,719 and a top
+of 33,790). Placement adds the clock trees, the hold buffers in front of the
+SRAMs and the buffers along the spine. The block has 32 SRAM macros. The
+counts come from the final netlists of the layouts that the sign-off runs
+judge (``scripts/check_vt.py --block``).
+
 Route-update engine
 ~~~~~~~~~~~~~~~~~~~
 
