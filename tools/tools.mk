@@ -9,6 +9,9 @@ LAYPNR ?= laypnr
 # Versions, hashed into each stage's stamp so that a new tool redoes the stage
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1; $(EQCHECK) --version 2>&1 | head -1)
 
+# Every name above, for checks that no generated view names a tool
+TOOL_NAMES := $(GATESYN) $(EQCHECK) $(POPPY) $(LAYPNR)
+
 # The layout flow's commands
 PNR = $(LAYPNR)
 PNR_HOOKS = tools/hooks
