@@ -147,9 +147,9 @@ include flow/checks.mk
 # Continuous integration, the README's test command: the locked limits, the
 # design files and the bench with its coverage and mutants at both levels, the slice's flow
 # through placement with its own checks, the placed netlist's equivalence with
-# the RTL, the early sign-off of each level, and the floorplan, scan and Vt
-# checks of the placed slice. Sign-off exits 0 on OPEN, where every miss is in
-# signoff/pending.
+# the RTL, the early sign-off of each level, the floorplan, scan and Vt
+# checks of the placed slice, and the IR split, view and pin checks on their
+# own cases. Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
 CI_OUT := build/ci
 ci:
 	rm -rf $(CI_OUT)
@@ -159,7 +159,7 @@ ci:
 	python3 scripts/check_vt.py build/prc_slice/layout/rev$(REVISION)/3_place.v
 	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early build/prc_slice/layout/rev$(REVISION)/3_place.def
 	$(MAKE) early-top
-	$(MAKE) ir-split-cases
+	$(MAKE) ir-split-cases check-views-cases compare-pins-cases
 
 .PHONY: ci
 
@@ -189,10 +189,13 @@ signoff:
 	status=0; \
 	wait $$job_A || status=1; \
 	wait $$job_B || status=1; \
+	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_LOGS)/compare_pins.log 2>&1 || status=1; \
 	for revision in A B; do \
 	    echo "signoff: revision $$revision"; \
-	    grep -E '^(SIGNOFF |signoff: |ok |FAIL|flat_timing|ir_split)' $(SIGNOFF_LOGS)/rev$$revision.log; \
+	    grep -E '^(SIGNOFF |signoff: |ok |FAIL|flat_timing|ir_split|check_views)' $(SIGNOFF_LOGS)/rev$$revision.log; \
 	done; \
+	echo "signoff: pins of revision B against A"; \
+	grep -E '^(check_floorplan|check_views|FAIL)' $(SIGNOFF_LOGS)/compare_pins.log; \
 	echo "signoff: both revisions took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -204,7 +207,7 @@ signoff-revision:
 	@status=0; \
 	taskset -c $(CPUS) signoff run signoff/prc_slice.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(CPUS) signoff run signoff/prc_top.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
-	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split; do \
+	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split check-views; do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \

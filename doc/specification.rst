@@ -583,10 +583,12 @@ from the L0 register through the hash and the writer's multiplexer to four
 macros, the spine, and the ports. At a port, 320 ps outside leaves about 450
 ps from the pin to the first flip-flop and from the last flip-flop to the pin.
 
-Port budgets count from the mean clock arrival at the registers. The slice is
-built for an insertion delay of about 250 ps at the slow corner, with its port
-registers within 30 ps of its mean, and publishes that latency in its timing
-views. The top's tree delivers ``clk`` to the eight slice pins through a
+Port budgets count from the mean clock arrival at the registers. The slice's
+tree was planned for an insertion delay of about 250 ps at the slow corner and
+came out shorter: its registers' mean arrival is 209.7 ps in revision A and
+207.2 ps in revision B after an ideal edge at its pin, with its port registers
+within 30 ps of that mean. Its timing views publish the earliest and latest
+arrival (``make check-views``). The top's tree delivers ``clk`` to the eight slice pins through a
 balanced trunk along the spine and delays its own registers to the same total.
 
 The TCAM and update ports are registered beside their west pins, on an early

@@ -94,3 +94,59 @@ ir-split-cases:
 	exit $$status
 
 .PHONY: ir-split ir-split-cases
+
+# Hand-off views of both levels of one revision, read back as an integrator
+# reads them. The mean clock arrival that the port budgets count from is
+# measured on each level's netlist and parasitics in the open timer.
+VIEWS_HANDOFF := build/handoff/rev$(REVISION)
+
+check-views: handoff
+	@status=0; \
+	for level in prc_slice prc_top; do \
+	    views=$(VIEWS_HANDOFF)/$$level; \
+	    blocks=; \
+	    if [ $$level = prc_top ]; then \
+	        blocks="--block-lef $(VIEWS_HANDOFF)/prc_slice/prc_slice.lef --block-lib $(VIEWS_HANDOFF)/prc_slice/prc_slice_ss.lib"; \
+	    fi; \
+	    taskset -c $(CHECK_CPUS) python3 scripts/check_views.py level --design $$level --label "revision $(REVISION)" \
+	        --lef $$views/$$level.lef --pins $$views/$${level}_pins.txt --def build/$$level/layout/rev$(REVISION)/6_final.def \
+	        --lib-ss $$views/$${level}_ss.lib --lib-tt $$views/$${level}_tt.lib --lib-ff $$views/$${level}_ff.lib \
+	        --netlist $$views/$$level.v --sdc $$views/$${level}_func.sdc --sdc-shift $$views/$${level}_shift.sdc --rtl rtl/$$level.v \
+	        --measure-arrival --spef $$views/$$level.spef --platform $(PLATFORM_DIR) $$blocks || status=1; \
+	done; \
+	exit $$status
+
+# The read-back check on its own inputs: each case folder holds the files in
+# which it differs from the good case. The good case passes and every other
+# fails, each with its verdict line and the items that failed.
+views_cases := $(sort $(notdir $(wildcard tests/cases/views/*)))
+
+check-views-cases:
+	@status=0; \
+	[ -n "$(filter good,$(views_cases))" ] || { echo "FAIL no good case in tests/cases/views"; status=1; }; \
+	for case in $(views_cases); do \
+	    pick() { if [ -e tests/cases/views/$$case/$$1 ]; then echo tests/cases/views/$$case/$$1; else echo tests/cases/views/good/$$1; fi; }; \
+	    output=$$(python3 scripts/check_views.py level --design prc_slice --label $$case \
+	        --lef $$(pick prc_slice.lef) --pins $$(pick prc_slice_pins.txt) --def $$(pick prc_slice.def) \
+	        --lib-ss $$(pick prc_slice_ss.lib) --lib-tt $$(pick prc_slice_tt.lib) --lib-ff $$(pick prc_slice_ff.lib) \
+	        --netlist $$(pick prc_slice.v) --sdc $$(pick prc_slice_func.sdc) --rtl $$(pick rtl/prc_slice.v) \
+	        $$(sed 's/^/--arrival /' $$(pick arrival.txt)) 2>&1); \
+	    verdict=$$(echo "$$output" | tail -1); \
+	    if [ $$case = good ]; then expected=PASS; else expected=FAIL; fi; \
+	    case "$$verdict" in \
+	        "check_views: $$expected"*) echo "ok   views case $$case: $$verdict";; \
+	        *) echo "FAIL views case $$case, expected $$expected: $$verdict"; status=1;; \
+	    esac; \
+	    echo "$$output" | grep '^FAIL' | sed 's/^/       /'; \
+	done; \
+	exit $$status
+
+.PHONY: check-views check-views-cases
+
+# Global-route usage of the spine band, layer by layer
+spine-congestion: build/prc_top/layout/rev$(REVISION)/5_1_global.odb
+	@TOP_LAYOUT=build/prc_top/layout/rev$(REVISION) \
+	    taskset -c $(CHECK_CPUS) $(PNR) -exit scripts/spine_congestion.tcl 2>&1 \
+	    | tee build/prc_top/layout/rev$(REVISION)/spine_congestion.log | grep -E '^(spine|layer|M[0-9])'
+
+.PHONY: spine-congestion

@@ -21,8 +21,8 @@ top_layout := build/prc_top/layout/rev$(REVISION)
 # Scripts of the stages up to placement; each later stage depends on its own
 later_stages := cts route finish eco abstract
 later_scripts := $(foreach level,common prc_slice prc_top,$(foreach stage,$(later_stages),flow/$(level)/$(stage).tcl))
-slice_scripts := $(filter-out $(later_scripts),$(wildcard flow/common/*.tcl flow/prc_slice/*.tcl))
-top_scripts := $(filter-out $(later_scripts),$(wildcard flow/common/*.tcl flow/prc_top/*.tcl))
+slice_scripts := $(filter-out $(later_scripts) flow/common/picture.tcl,$(wildcard flow/common/*.tcl flow/prc_slice/*.tcl))
+top_scripts := $(filter-out $(later_scripts) flow/common/picture.tcl,$(wildcard flow/common/*.tcl flow/prc_top/*.tcl))
 
 # One stage in a session of its own: level, stage, folder, netlist, SDC and,
 # for a timing view, its corner
@@ -133,13 +133,46 @@ check-floorplan-top: $(top_layout)/3_place.odb
 	    $(check_environment) scripts/check_floorplan.tcl > $(top_layout)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|FAIL|info) |^check_floorplan' $(top_layout)/check_floorplan.log; exit $$status
 
+# The comparison runs on the top's final DEFs, within the floorplan check,
+# then on the committed pin order and LEF of both levels, then on its own
+# cases. Every part runs, and any failure fails the target.
 compare-pins:
-	$(MAKE) place-top REVISION=A
-	$(MAKE) place-top REVISION=B
-	@LEVEL=prc_top REVISION=B DEF_FILE=build/prc_top/layout/revB/3_place.def \
-	    REFERENCE_DEF=build/prc_top/layout/revA/3_place.def SLICE_LAYOUT=$(CURDIR)/build/prc_slice/layout/revB \
-	    $(check_environment) scripts/check_floorplan.tcl > build/prc_top/layout/compare_pins.log 2>&1; \
-	    status=$$?; grep -E '^(ok|FAIL|info) |^check_floorplan' build/prc_top/layout/compare_pins.log; exit $$status
+	$(MAKE) finish-top REVISION=A
+	$(MAKE) finish-top REVISION=B
+	@status=0; \
+	LEVEL=prc_top REVISION=B DEF_FILE=build/prc_top/layout/revB/6_final.def \
+	    REFERENCE_DEF=build/prc_top/layout/revA/6_final.def SLICE_LAYOUT=$(CURDIR)/build/prc_slice/layout/revB \
+	    $(check_environment) scripts/check_floorplan.tcl > build/prc_top/layout/compare_pins.log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|info) |^check_floorplan' build/prc_top/layout/compare_pins.log; \
+	for level in prc_slice prc_top; do \
+	    python3 scripts/check_views.py compare --design $$level \
+	        --reference-pins views/revA/$$level/$${level}_pins.txt --revised-pins views/revB/$$level/$${level}_pins.txt \
+	        --reference-lef views/revA/$$level/$$level.lef --revised-lef views/revB/$$level/$$level.lef || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-pins-cases || status=1; \
+	exit $$status
+
+# The comparison on its own inputs: each case folder holds the files in which
+# it differs from the good case. The good case passes and every other fails.
+pins_cases := $(sort $(notdir $(wildcard tests/cases/pins/*)))
+compare-pins-cases:
+	@status=0; \
+	[ -n "$(filter good,$(pins_cases))" ] || { echo "FAIL no good case in tests/cases/pins"; status=1; }; \
+	for case in $(pins_cases); do \
+	    pick() { if [ -e tests/cases/pins/$$case/$$1 ]; then echo tests/cases/pins/$$case/$$1; else echo tests/cases/pins/good/$$1; fi; }; \
+	    output=$$(python3 scripts/check_views.py compare --design prc_top --reference-pins $$(pick A_pins.txt) \
+	        --revised-pins $$(pick B_pins.txt) --reference-lef $$(pick A.lef) --revised-lef $$(pick B.lef) 2>&1); \
+	    verdict=$$(echo "$$output" | tail -1); \
+	    if [ $$case = good ]; then expected=PASS; else expected=FAIL; fi; \
+	    case "$$verdict" in \
+	        "check_views: $$expected"*) echo "ok   pins case $$case: $$verdict";; \
+	        *) echo "FAIL pins case $$case, expected $$expected: $$verdict"; status=1;; \
+	    esac; \
+	    echo "$$output" | grep '^FAIL' | sed 's/^/       /'; \
+	done; \
+	exit $$status
+
+.PHONY: compare-pins-cases
 
 # Clock tree, routing and the routed database's final files
 .PHONY: cts-slice route-slice finish-slice gds-slice cts-top route-top finish-top gds-top
@@ -218,6 +251,41 @@ handoff: gds-slice gds-top abstract-slice abstract-top $(slice_layout)/prc_slice
 	done
 	@echo "handoff: views of revision $(REVISION) in $(handoff_dir)"
 
+# The small views that the repository keeps in views/: LEF, Liberty at three
+# corners, pin order and both SDCs of each level. Each file starts with a line
+# that names this command and the commit. A built LEF or Liberty starts with
+# its generator's stamp, which names the layout tool, so that comment line is
+# replaced, the generator's other comment lines in a Liberty go, and a copy
+# that still names one of the tools stops the target.
+views_dir := views/rev$(REVISION)
+views_changes = $(if $(shell git status --porcelain -- rtl constraints flow tools), with local changes)
+views_stamp = make views REVISION=$(REVISION) at commit $(shell git rev-parse --short HEAD)$(views_changes)
+
+.PHONY: views
+views: abstract-slice abstract-top $(slice_layout)/prc_slice_pins.txt $(top_layout)/prc_top_pins.txt
+	@rm -rf $(views_dir)
+	@for level in prc_slice prc_top; do \
+	    layout=build/$$level/layout/rev$(REVISION); \
+	    mkdir -p $(views_dir)/$$level; \
+	    for source in $$layout/$$level.lef $$layout/$${level}_ss.lib $$layout/$${level}_tt.lib $$layout/$${level}_ff.lib \
+	            $$layout/$${level}_pins.txt constraints/$${level}_func.sdc constraints/$${level}_shift.sdc; do \
+	        target=$(views_dir)/$$level/$$(basename $$source); \
+	        skip=1; \
+	        case $$source in \
+	            *.lib) header="/* Generated by $(views_stamp) from $$source */"; \
+	                   head -1 $$source | grep -q '^/\*.*\*/ *$$' && skip=2;; \
+	            *.lef) header="# Generated by $(views_stamp) from $$source"; \
+	                   head -1 $$source | grep -q '^#' && skip=2;; \
+	            *) header="# Generated by $(views_stamp) from $$source";; \
+	        esac; \
+	        { echo "$$header"; tail -n +$$skip $$source; } > $$target.partial && mv $$target.partial $$target || exit 1; \
+	        case $$target in *.lib) sed -i '2,$${/^[[:space:]]*\/\*.*\*\/[[:space:]]*$$/d}' $$target;; esac; \
+	    done; \
+	done
+	@if grep -l -i $(foreach tool,$(TOOL_NAMES),-e '$(tool)') -r $(views_dir); then \
+	    echo "views: the files above name a tool"; exit 1; fi
+	@ls -l $(views_dir)/*/* | awk '{print "views: " $$5 " bytes " $$9}'
+
 # Hold repair on each routed database, which passes it through unchanged when
 # hold is met with the margin
 .PHONY: eco-slice eco-top
@@ -234,3 +302,16 @@ doc/images/prc_top_rev$(REVISION).png: $(top_layout)/6_final.odb
 
 picture-top: doc/images/prc_top_rev$(REVISION).png
 .PHONY: picture-top
+
+# Picture of the routed slice for the floorplan description, 600 pixels wide,
+# with the wires of M1 to M4 and the fill hidden, so that macros, channels,
+# the M5 and M6 buses and the pins show
+doc/images/prc_slice_rev$(REVISION).png: $(slice_layout)/6_final.odb flow/common/picture.tcl
+	@mkdir -p doc/images
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(slice_layout)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=600 UPPER_WIRES_ONLY=1 \
+	LEF_FILES='' PLATFORM_DIR=$(PLATFORM_DIR) \
+	taskset -c $(LAYOUT_CPUS) openroad -no_init -exit flow/common/picture.tcl > $(slice_layout)/readme_picture.log 2>&1 \
+	    || { tail -20 $(slice_layout)/readme_picture.log; exit 1; }
+
+picture-slice: doc/images/prc_slice_rev$(REVISION).png
+.PHONY: picture-slice

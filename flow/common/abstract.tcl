@@ -54,8 +54,50 @@ proc write_pin_order {path} {
     close $handle
 }
 
+# The abstract's outline. The writer takes the die's upper corner as the
+# size and puts the origin at 0, 0, which is wrong for revision B's top,
+# whose die starts 14.04 um up so that its north, east and west pins keep
+# revision A's coordinates. Such a die gets its true size, and an ORIGIN and
+# FOREIGN offset that bring its lower left corner to the placement point.
+proc fix_abstract_outline {path} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    if {[$die xMin] == 0 && [$die yMin] == 0} {
+        return
+    }
+    set x [expr {[$die xMin] == 0 ? 0 : -[$die xMin] / $scale}]
+    set y [expr {[$die yMin] == 0 ? 0 : -[$die yMin] / $scale}]
+    set width [expr {([$die xMax] - [$die xMin]) / $scale}]
+    set height [expr {([$die yMax] - [$die yMin]) / $scale}]
+    set handle [open $path]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set fixed {}
+    set found 0
+    foreach line $lines {
+        if {[regexp {^(\s*)FOREIGN (\S+) } $line -> indent name]} {
+            lappend fixed "${indent}FOREIGN $name $x $y ;" "${indent}ORIGIN $x $y ;"
+            incr found
+        } elseif {[regexp {^(\s*)SIZE } $line -> indent]} {
+            lappend fixed "${indent}SIZE $width BY $height ;"
+            incr found
+        } else {
+            lappend fixed $line
+        }
+    }
+    if {$found != 2} {
+        error "abstract: found $found of the FOREIGN and SIZE lines in $path"
+    }
+    set handle [open $path w]
+    puts $handle [join $fixed \n]
+    close $handle
+    puts "abstract: outline $width x $height um, origin $x $y"
+}
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    fix_abstract_outline $build_dir/$design.lef
     write_pin_order $build_dir/${design}_pins.txt
 }
 

@@ -13,7 +13,11 @@ read_def $::env(DEF_FILE)
 
 # Cells, macros and pins, without the rails and straps that would hide them
 set options {}
-foreach control {Nets/Power Nets/Ground} {
+set hidden {Nets/Power Nets/Ground}
+if {[info exists ::env(UPPER_WIRES_ONLY)]} {
+    lappend hidden Layers/M1 Layers/M2 Layers/M3 Layers/M4 {Instances/Physical/Fill cell}
+}
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 set width 1600

@@ -1,0 +1,16 @@
+// The good case's netlist without the port srch_credit
+module prc_slice (clk,
+    lkp_req_key,
+    lkp_req_valid,
+    lkp_rsp_hit,
+    rst_n,
+    srch_valid);
+ input clk;
+ input lkp_req_valid;
+ output lkp_rsp_hit;
+ input rst_n;
+ output srch_valid;
+ input [1:0] lkp_req_key;
+ wire _00001_;
+
+endmodule
