@@ -78,3 +78,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flip-flops are swapped for scan flip-flops and stitched into chains after the first global placement"
+
+# The timing views kept in views/ equal those of this layout
+[[rebuilt]]
+committed = "views/rev$revision/prc_slice/prc_slice_ss.lib"
+built = "build/prc_slice/layout/rev$revision/prc_slice_ss.lib"
+
+[[rebuilt]]
+committed = "views/rev$revision/prc_slice/prc_slice_tt.lib"
+built = "build/prc_slice/layout/rev$revision/prc_slice_tt.lib"
+
+[[rebuilt]]
+committed = "views/rev$revision/prc_slice/prc_slice_ff.lib"
+built = "build/prc_slice/layout/rev$revision/prc_slice_ff.lib"
