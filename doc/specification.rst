@@ -453,7 +453,11 @@ which the output is first valid, as at the interface.
    * - *a* + 12
      - ``tcam_req_valid``
 
-The update marks every merge entry opened by cycle *u* + 1, and its message,
+The merge table's compare stage takes a search or an update in one cycle, not
+both, so a search that would be compared in the cycle in which the update
+marks (a lookup at *a* = *u* - 8) waits one cycle there and reaches
+``tcam_req_valid`` at *a* + 13. The update marks every merge entry opened by
+cycle *u* + 1, and its message,
 which reaches the slices in cycle *u* + 3, marks every miss entry whose search
 left the slice by cycle *u* + 2. So with one lookup and one update:
 

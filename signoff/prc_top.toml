@@ -67,3 +67,54 @@ reason = "register index, write bit and write data are held from the request's r
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the AHB-Lite slave serves single 32-bit accesses and has writable bits only at bit 0"
+
+# Reset faults that the bench must catch: a transfer in the first cycle after
+# hresetn, and the first lookup, search and update after rst_n
+[[fault]]
+patch = "tests/faults/ahb_first_access_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ahb_first_access_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_lookup_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_lookup_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_search_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_search_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_update_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_clear_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_clear_unwritten.patch"
+fails = "bench"
+
+# The timing views kept in views/ equal those of this layout
+[[rebuilt]]
+committed = "views/rev$revision/prc_top/prc_top_ss.lib"
+built = "build/prc_top/layout/rev$revision/prc_top_ss.lib"
+
+[[rebuilt]]
+committed = "views/rev$revision/prc_top/prc_top_tt.lib"
+built = "build/prc_top/layout/rev$revision/prc_top_tt.lib"
+
+[[rebuilt]]
+committed = "views/rev$revision/prc_top/prc_top_ff.lib"
+built = "build/prc_top/layout/rev$revision/prc_top_ff.lib"
