@@ -7,7 +7,8 @@ reported the faults they could show. Cases 1 to 12 came from the first round
 and were fixed in the plan. Cases 13 to 17 came from the second round and are
 fixed in the specification and the interface description. Case 18 was found
 later, while the test of an access in the first cycle after each reset was
-written, and changed the interface. The last column
+written, and changed the interface. Cases 19 to 22 came from a reading of the
+signed-off design for the hand-off to chip integration. The last column
 names the testbench run (``+test=NAME``), the protocol model or the layout run
 that covers the case.
 
@@ -156,3 +157,39 @@ that covers the case.
        synchronizer. ``hreadyout`` and ``hresp`` come from registers that reset
        to ready and OKAY.
      - run ``reset_fabric``
+   * - 19
+     - A lookup's search is on its way through the top when an update is
+       accepted. The merge table opens its entry after the marking, so the
+       fill carries no no-install mark, but the slice marked its entry when
+       the update arrived. Which mark decides, and is anything stale
+       installed?
+     - medium
+     - Either mark drops the fill. With only the slice's mark set the answer
+       comes from the new table and is not installed, which costs one miss;
+       the merge mark never stands alone. The specification gives the search
+       path and the outcome for every offset between lookup and update.
+     - run ``update`` (17 offsets and a case across slices)
+   * - 20
+     - A lookup joins an entry with both marks set. How many searches does
+       it cause, and when is it answered? No test had made a lookup late.
+     - low
+     - Exactly one more search, 18 cycles after the first answer, and the
+       late lookup's answer 9 cycles after the repeat's; the second answer
+       is installed. Stated in the specification.
+     - run ``update``
+   * - 21
+     - The top synthesizes to 22,201 cells against the estimate of 16,000,
+       and the block to 264,365 cells as placed against 224,000.
+     - low
+     - The specification gives the top's size by unit and names the three
+       units over the estimate (merge table, columns, counters) and why. The
+       plan is corrected to 22,200; nothing is padded or cut.
+     - ``make top-units``, ``scripts/check_vt.py --block``
+   * - 22
+     - Revision B's top LEF, read back against its DEF, has revision A's size
+       and its origin at 0, 0, so its south pins stand 14.04 um inside the
+       outline.
+     - high
+     - The abstract of a die that starts above 0 gets the die's size and an
+       ``ORIGIN`` and ``FOREIGN`` offset of 0 -14.04.
+     - ``make check-views``, ``make compare-pins``

@@ -70,6 +70,22 @@ the address and controls from the north. At half of the M3 and M5 tracks
 rounds it to 17.408. The hold buffers that the SRAM inputs will need at the
 fast corner go in the same channels.
 
+.. figure:: images/prc_slice_revA.png
+   :width: 48%
+
+   Revision A of ``prc_slice`` after routing, drawn by ``make picture-slice``
+   from the layout of run 14. The wires on M1 to M4 and the fill
+   cells are hidden. The four ways stand across the middle, with channels A
+   and B between the facing pairs and the centre column between ways 1 and 2.
+   The spine pins are on the north edge and the lookup pins on the south edge,
+   and the M5 and M6 buses cross the channels between the two bands of logic.
+
+.. figure:: images/prc_slice_revB.png
+   :width: 48%
+
+   Revision B of ``prc_slice``, drawn in the same way from run 14. It keeps
+   revision A's width and is 14.04 um lower.
+
 Slice pins are on M5, on tracks clear of the M5 supply straps by 0.1 um, and
 spread evenly across the core in a fixed order.
 
@@ -89,6 +105,14 @@ spread evenly across the core in a fixed order.
 
 Top
 ---
+
+.. figure:: images/prc_top_revA.png
+   :width: 100%
+
+   Revision A of ``prc_top`` after routing, drawn by ``make picture-top`` from
+   the layout of run 14: the eight slices about the spine, the
+   lookup pins on the north and south edges, and the search, update, AHB-Lite,
+   clock, reset and scan pins on the west edge.
 
 .. list-table:: Block outline
    :header-rows: 1
@@ -404,4 +428,7 @@ the level's limits, and fails on any of these:
        the slice, every pin at the same x
 
 ``make compare-pins`` builds both revisions of the top and runs the last check
-between them.
+between their final DEFs. It then compares the pin order and the LEF of both
+levels that ``views/`` keeps, revision B against A, and runs the same
+comparison on small cases in ``tests/cases/pins``, each of which must fail but
+the good one.
