@@ -196,7 +196,7 @@ to spare in revision A (``lkp1_rsp_ready``) and 12.1 ps in revision B
 (``lkp0_req_valid``), both at the largest clock transition of the tables
 (156 ps and 158 ps). Sign-off times the same ports on the extracted layout
 with the real transitions, with a worst setup slack of +5.3 ps (A) and
-+21.1 ps (B) over the whole top (run record "14: closure and release 1.0").
++21.1 ps (B) over the whole top (run record "14: closure of both revisions from one commit").
 
 Resets
 ------
@@ -262,7 +262,7 @@ inside the slice.
      - 338.9 mW
      - 339.3 mW
 
-The figures are those of the run record "14: closure and release 1.0".
+The figures are those of the run record "14: closure of both revisions from one commit".
 
 Scan
 ----

@@ -211,3 +211,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592
+   * - `14 <14-closure.rst>`_
+     - 61080df
+     - slice A, slice B, top A, top B
+     - ``make signoff`` from an empty build, recorded, PASS
+     - +37.7, +25.5, +5.3, +21.1
+     - 0
+     - +7.9, +8.5, +9.1, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592
