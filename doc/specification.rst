@@ -485,6 +485,11 @@ left the slice by cycle *u* + 2. So with one lookup and one update:
      - yes
      - the new table
 
+The table is written for an update that clears a set. After an epoch
+change the sweep writes every set invalid in an order that the interface does
+not give, so an answer installed behind one can be removed again before a
+later lookup reads it.
+
 In the middle row only the slice's mark is set: the search was on its way
 through the top when the update was accepted, so the TCAM answers it from the
 new table, but the slice can't tell that from a search that left earlier and

@@ -535,7 +535,12 @@ counter carry.
 What was not run again
 ----------------------
 
-The protocol models (``make model``) and the four-state simulation
-(``make bench-four-state``) were not run in this session; no file of
-``rtl/`` changed since they last passed. The Vt experiment on revision A's
+The protocol models (``make model``) were not run in this session; no
+file of ``rtl/`` changed since they last passed. The bench in the four-state
+simulator (``make bench-four-state``) was not run either, and the new cases
+were built in Verilator only. Two premise checks of the new cases (the key
+was not cached before, no other update came first after a core reset) were
+not seen to fail. The timed mark cases use set clears only: after an epoch
+change the sweep may remove an installed answer before the later lookup, in
+an order that the interface does not give, which the specification now says. The Vt experiment on revision A's
 top was judged by sign-off's ``slack`` check alone.
