@@ -544,3 +544,29 @@ not seen to fail. The timed mark cases use set clears only: after an epoch
 change the sweep may remove an installed answer before the later lookup, in
 an order that the interface does not give, which the specification now says. The Vt experiment on revision A's
 top was judged by sign-off's ``slack`` check alone.
+
+Release run
+-----------
+
+Sign-off refuses ``--release`` together with ``--record`` ("CI and releases
+compare figures with the record; write it in a run of your own"), so the
+release run came after. It ran ``signoff run --release`` at each
+configuration from a checkout of commit 8c0aef4, whose sign-off inputs equal
+those of 61080df (only ``tools/README.rst`` differs), on run 14's layouts,
+with four runs side by side and an integration run beside them:
+
+.. code-block:: text
+
+   SIGNOFF PASS prc_slice-A: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS prc_slice-B: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The two top runs were stopped by the kernel's out-of-memory killer about 15
+minutes in (``Out of memory: Killed process 1941 (python3)``), after their
+first checks had passed. Four sign-off runs and an integration run side by
+side were more than the machine's 47 GB; two side by side had fitted in
+run 14. The tops' release runs, and ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of the release commit, remain to be run before the tag.
+
+The integration run (``.ci/run``) passed on a fresh clone of commit 859b78f,
+whose sign-off inputs equal those of 61080df, with the same mutant counts as
+run 14 at both levels.

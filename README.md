@@ -10,52 +10,59 @@ and the top `prc_top`, in two outline revisions from one RTL.
 
 ![Revision A of prc_top after routing](doc/images/prc_top_revA.png)
 
-*Revision A of `prc_top` after routing (run 12 of `runs/`, commit e856f4b,
-drawn by `make picture-top`): eight slices about the spine, lookup pins on the
-north and south edges, search, update, AHB-Lite, clock, reset and scan pins on
-the west edge.*
+*Revision A of `prc_top` after routing (run 14 of `runs/`, drawn by `make
+picture-top`): eight slices about the spine, lookup pins on the north and
+south edges, search, update, AHB-Lite, clock, reset and scan pins on the
+west edge.*
 
-**Status: signed off.** Both levels end in SIGNOFF PASS in both outline
-revisions (run 13): the slice with 27 checks passed and the top with 29,
-`levels` among them. `signoff/pending` is empty. The project's own checks
-(flat timing, scan shift simulation, IR split, floorplan, scan and Vt) pass
-in both revisions. The open items below are weaknesses of the checks and
-the estimates that sign-off's figures rest on. The RTL is frozen (see the
-specification).
+**Signed off; release 1.0 prepared.** Both levels end in SIGNOFF PASS in
+both outline revisions: `make signoff` rebuilt every layout from an empty
+build folder and signed off all four configurations with `--record` from a
+clean checkout of commit 61080df (run 14). `signoff/pending` is empty, and
+the project's own checks (flat timing, scan shift simulation, IR split,
+floorplan, scan and Vt checks, view read-back and pin comparison) pass in
+both revisions. The hand-off views are built and checked, the small ones are
+kept in `views/`, and `doc/release.rst` describes release 1.0. Sign-off's
+release run (`--release`) passed at both slices; the two top runs were
+stopped by the out-of-memory killer and remain to be run, with `make signoff
+SIGNOFF_FLAGS=--release` on the release commit, so the release is not tagged
+yet. The open
+items below are weaknesses of the checks and the estimates that the figures
+rest on. The RTL is frozen (see the specification).
 
 ## Targets and results
 
-Each figure names its run. `runs/table.rst` gives the commit that each run
-was built from, and a record of what it decided. Sign-off runs are
-`signoff run signoff/NAME.toml -D revision=A|B`. Run 13 is the whole sign-off
-of all four configurations from clean checkouts (the slices from commit
-9d9d7ac, the tops from commit 951a4f7), on the layouts of run 12: revision A
-of commit e856f4b and revision B of commit 9a5fb0d. Revision B rebuilt by the
-later flow gives the same DEF and netlist at both levels. `runs/13-signoff-pass.rst`
-and `runs/12-signoff-all.rst` give the details.
+Every figure is from run 14 (`runs/14-closure.rst`), on the layouts
+that commit 61080df builds; `runs/table.rst` lists every run. Sign-off runs
+are `signoff run signoff/NAME.toml -D revision=A|B`.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
-| setup at SS with OCV, slice | slack >= 0 | +37.7 ps | +25.5 ps | run 13, sign-off |
-| setup at SS with OCV, top | slack >= 0 | +5.3 ps | +21.1 ps | run 13, sign-off |
-| hold at FF, slice | slack >= 0 | +7.9 ps | +8.5 ps | run 13, sign-off |
-| hold at FF, top | slack >= 0 | +9.1 ps | +8.0 ps | run 13, sign-off |
-| flat timing, func and shift, SS and FF | slack >= 0 | setup +8.6 ps, hold +8.7 ps | setup +10.1 ps, hold +5.1 ps | `make flat-timing`, run 12 layouts |
+| setup at SS with OCV, slice | slack >= 0 | +37.7 ps | +25.5 ps | sign-off |
+| setup at SS with OCV, top | slack >= 0 | +5.3 ps | +21.1 ps | sign-off |
+| hold at FF, slice | slack >= 0 | +7.9 ps | +8.5 ps | sign-off |
+| hold at FF, top | slack >= 0 | +9.1 ps | +8.0 ps | sign-off |
+| flat timing, func and shift, SS and FF | slack >= 0 | setup +8.6 ps, hold +8.7 ps | setup +10.1 ps, hold +5.1 ps | `make flat-timing` |
 | lookups per slice with writes pending | >= 1190 per us | 1190.48 per us | same RTL | bench `workload` |
 | hit latency | <= 7 cycles | 5 cycles | same RTL | bench, every run |
 | update acknowledgement | <= 10 cycles | 7 cycles | same RTL | bench, longest over the runs |
-| SLVT share | <= 28% of cells | 8.9% (slice) | | `scripts/check_vt.py`, final slice netlist, run 12 |
-| slice utilization | 51% (A), 56% (B) | 52.5% placed | 57.7% placed | floorplan check, run 12 layouts |
+| SLVT share | <= 28% of cells | slice 8.5%, top 10.2%, block 8.7% | 9.4%, 9.2%, 9.4% | `scripts/check_vt.py` on the final netlists |
+| slice utilization | 51% (A), 56% (B) | 52.5% placed | 57.7% placed | floorplan check (after placement; 54.1% and 59.9% routed, sign-off) |
+| outline, slice | <= 19,400 um2 | 19,345 um2 | 17,574 um2 | sign-off `goals` |
+| outline, block | <= 192,000 um2 | 191,532 um2 | 183,987 um2 | sign-off `goals` |
 | channels between slices | <= 10 um | 8.64 um | 8.64 um | floorplan check |
-| static IR drop inside the slice | <= 0.8% | 0.37% | 0.36% | run 13, sign-off (SRAMs at 5 mW each, estimate) |
-| static IR drop, top, with the slices' own power | <= 2.2% | 1.53% | 1.73% | run 13, sign-off |
-| IR drop of both levels added | <= 3% per rail | 1.90% (VDD) | 2.09% (VDD) | `make ir-split` on the reports of run 13 |
-| scan chains shift end to end, every flop in its place | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top` of commit a432dfe, run 12 layouts |
-| revision B pins on north, east and west edges | none moved | | none moved (1,396 pins) | `make compare-pins` |
-| mutants caught, all modules | >= 26 of 30 | slice 27, top 26 | same RTL | run 13, sign-off `mutants` (slice on the bench of 9d9d7ac, top on that of 0b8929e, which also gives the slice 27) |
+| static IR drop inside the slice | <= 0.8% | 0.37% | 0.36% | sign-off (SRAMs at 5 mW each, estimate) |
+| static IR drop, top, with the slices' own power | <= 2.2% | 1.53% | 1.73% | sign-off |
+| IR drop of both levels added | <= 3% per rail | 1.90% (worst rail) | 2.09% (worst rail) | `make ir-split` |
+| scan chains shift end to end, every flop in its place | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top` |
+| revision B pins on north, east and west edges | none moved | | none moved (1,396 pins) | `make compare-pins` (DEFs, pin order, LEF) |
+| hand-off views read back | every item | slice 22, top 34 items | 22, 34 | `make check-views` |
+| mutants caught, all modules | >= 26 of 30 | slice 28, top 26 | same RTL | sign-off `mutants` |
+| planted reset faults caught | every one | 9 of 9 | 9 of 9 | sign-off `faults` |
 | coverage, lines and branches | >= 90% | slice 100%, top 99.8% and 99.7% | same RTL | sign-off `coverage` |
-| slice cells | about 26,000 | 22,616 synthesized, 29,719 placed with buffers (B) | | run 12 |
-| top's own cells | about 16,000 | 22,201 synthesized | | run 12 |
+| slice cells | about 26,000 | 22,616 synthesized, 28,981 placed | 29,719 placed | sign-off |
+| top's own cells | planned 22,200 (estimate 16,000) | 22,201 synthesized | | synthesis |
+| block as placed | about 224,000 cells, 32 SRAMs | 264,365 cells, 32 SRAMs | 271,542 | `scripts/check_vt.py --block` |
 
 The SRAM macro's timing view is typical only, so every path through it carries
 sign-off's 10% derate and is an estimate. Its power is taken at the 5 mW a
@@ -65,30 +72,40 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 ## Open items
 
 - Mutants: the top passes with 26 of 30, the bar itself, so one more
-  survivor in a later draw would fail it. Seven survivors stand at the two
-  levels (`runs/13-signoff-pass.rst` lists each with its reason). Two slice
-  survivors, a late flag cleared on a repeat search and the no-install mark
-  of a fill, have no case that tells them apart, and neither has a finished
-  miss entry's turn, which costs one cycle that the specification does not
-  time. Three are out of reach of a short run or redundant: a counter carry
-  (65,536 events), the slice's fill length check behind the top's own, and
-  a column register that follows its input within the reset.
-- The slice's equivalence proof of one mutant (an update kind compare)
-  times out on a loaded machine, so the slice counts 26 there instead of 27.
+  survivor in a later draw would fail it. Six survivors stand at the two
+  levels (`runs/14-closure.rst` lists each with its reason). The
+  slice's no-install mark of a fill can't be seen at the ports (the run
+  record gives the steps), a finished miss entry's turn costs one cycle that
+  the specification does not time, and three are out of reach of a short
+  run or redundant: a counter carry (65,536 epoch changes), the slice's fill
+  length check behind the top's own, and a column register that follows its
+  input within the reset. The slice's accept counter's reset value is
+  restarted by the reset sweep before a port can see it.
+- The slice's equivalence proof of one mutant (an update kind compare) can
+  time out on a loaded machine; its count then drops by one.
 - The pseudo-LRU victim check gives each set its own random sequence from
-  the bench's seed. One tree bit's mutant survived a 13-step sequence and is
-  caught by the 17-step one, so the check depends on the sequence, and only
-  seed 1 (the one sign-off runs) was tried against mutants.
+  the bench's seed, and only seed 1 (the one sign-off runs) was tried
+  against mutants.
 - The scan shift simulation runs without cell delays, so it shows each chain's
   connections, length, inversion and flop order, and leaves shift timing to
   static timing of the shift mode.
-- The bench's check of an AHB-Lite access in the first cycle after `hresetn`
-  rises was not seen to fail: run against the earlier slave, which passed
-  `hresetn` through a synchronizer, it still passed.
 - The bench doesn't check which free miss entry a miss takes or when the
-  pseudo-LRU tree is read for a fill's victim. It checks the exact victim in
-  every set of every slice, but no case was written to tell the time of that
-  read apart.
+  pseudo-LRU tree is read for a fill's victim.
+- The thinnest margins are on the ready inputs of the lookup response and
+  TCAM ports (top setup +5.3 ps in revision A, flat hold +5.1 ps in revision
+  B). The run record gives the paths and the causes; the fix at the cause
+  would change the frozen slice RTL and was not made.
+- In revision B the mean clock arrival at the top's registers lies 11.8 ps
+  before the middle of the insertion that its timing view publishes; the
+  integration notes give the mean that the port budgets count from.
+- The bench in the four-state simulator (`make bench-four-state`) was not
+  run on this session's bench, whose new cases were built in Verilator only.
+  Two premise checks of the new cases (that a key was not cached before, and
+  that no other update came first after a core reset) were not seen to fail.
+  The bench's twelve runs take about 45 s in sign-off.
+- The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
+  check compares the Liberty files with each run's; the LEF, pin order and
+  SDCs are compared by `make compare-pins` and `make check-views` only.
 
 ## Using the repository
 
@@ -100,7 +117,7 @@ protocol models and the design review).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, and the floorplan, scan and Vt checks |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, the floorplan, scan and Vt checks, and the IR split, view and pin checks on their own cases |
 | `make bench` | every testbench run in Verilator |
 | `make bench-four-state` | every testbench run in the four-state simulator |
 | `make model` | the two protocol models (needs rumur; outside CI) |
@@ -108,9 +125,12 @@ protocol models and the design review).
 | `make place-slice place-top` | floorplan, power grid, scan and placement |
 | `make gds-slice gds-top` | clock tree, routing, hold repair on the extracted layout, fill and GDS |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs and pin order of both levels, in `build/handoff/` |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command at each level, then the project's own checks |
+| `make views` | the small views (LEF, Liberty, pin order, SDCs) of both levels into `views/`, which the repository keeps |
+| `make check-views`, `make compare-pins` | the views read back as an integrator reads them, and revision B's pins against revision A's |
+| `make signoff` | both revisions side by side: both levels rebuilt to GDS, the sign-off command at each level, then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
+| `make top-units`, `make spine-congestion`, `make picture-slice picture-top` | the top's size by unit, the spine's global-route usage, the layout pictures |
 | `make flat-timing`, `make scan-shift-slice scan-shift-top`, `make ir-split` | the project's own checks of what sign-off doesn't measure |
-| `make REVISION=B ...` | the same for outline revision B |
+| `make REVISION=B ...` | the same for outline revision B (targets of one revision) |
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools listed in
