@@ -221,3 +221,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592
+   * - `15 <15-release.rst>`_
+     - 7ae266a
+     - slice A, slice B, top A, top B
+     - ``make signoff`` from an empty build, ``--release``, PASS
+     - +37.7, +25.5, +5.3, +21.1
+     - 0
+     - +7.9, +8.5, +9.1, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592

@@ -10,30 +10,33 @@ and the top `prc_top`, in two outline revisions from one RTL.
 
 ![Revision A of prc_top after routing](doc/images/prc_top_revA.png)
 
-*Revision A of `prc_top` after routing (run 14 of `runs/`, drawn by `make
-picture-top`): eight slices about the spine, lookup pins on the north and
-south edges, search, update, AHB-Lite, clock, reset and scan pins on the
-west edge.*
+*Revision A of `prc_top` after routing (drawn by `make picture-top` from
+run 14's layout, whose DEF the release run rebuilt with the same content):
+eight slices about the spine, lookup pins on the north and south edges,
+search, update, AHB-Lite, clock, reset and scan pins on the west edge.*
 
-**Signed off; release 1.0 prepared.** Both levels end in SIGNOFF PASS in
-both outline revisions: `make signoff` rebuilt every layout from an empty
-build folder and signed off all four configurations with `--record` from a
-clean checkout of commit 61080df (run 14). `signoff/pending` is empty, and
-the project's own checks (flat timing, scan shift simulation, IR split,
-floorplan, scan and Vt checks, view read-back and pin comparison) pass in
-both revisions. The hand-off views are built and checked, the small ones are
-kept in `views/`, and `doc/release.rst` describes release 1.0. Sign-off's
-release run (`--release`) passed at both slices; the two top runs were
-stopped by the out-of-memory killer and remain to be run, with `make signoff
-SIGNOFF_FLAGS=--release` on the release commit, so the release is not tagged
-yet. The open
-items below are weaknesses of the checks and the estimates that the figures
-rest on. The RTL is frozen (see the specification).
+**Release 1.0, tag `v1.0`: signed off.** `make signoff
+SIGNOFF_FLAGS=--release`, on a fresh clone of commit 7ae266a with an empty
+build folder, rebuilt both levels in both revisions and ended in SIGNOFF
+PASS at all four configurations with sign-off's release bars, and the
+project's own checks (flat timing, scan shift simulation, IR split,
+floorplan, scan and Vt checks, view read-back and pin comparison) passed in
+both revisions, in 6,523 s (run 15, `runs/15-release.rst`). The tagged
+commit differs from 7ae266a in documents only (`runs/`, this README and the
+release note); its design, constraints, flow, bench, sign-off configuration
+and views are the ones signed off. `signoff/pending` is empty. The
+hand-off views are built and checked, the small ones are kept in `views/`,
+and `doc/release.rst` describes the release. The open items below are
+weaknesses of the checks and the estimates that the figures rest on. The RTL
+is frozen (see the specification).
 
 ## Targets and results
 
-Every figure is from run 14 (`runs/14-closure.rst`), on the layouts
-that commit 61080df builds; `runs/table.rst` lists every run. Sign-off runs
+Every figure is from the release run, run 15 (`runs/15-release.rst`), on
+the layouts that commit 7ae266a builds. They equal those of run 14
+(`runs/14-closure.rst`, commit 61080df), which built the same layouts with
+`--record`, except the slice's mutant count (27 of 30 in run 15, 28 in run
+14; see Open items). `runs/table.rst` lists every run. Sign-off runs
 are `signoff run signoff/NAME.toml -D revision=A|B`.
 
 | Target | Limit | Revision A | Revision B | Source |
@@ -57,7 +60,7 @@ are `signoff run signoff/NAME.toml -D revision=A|B`.
 | scan chains shift end to end, every flop in its place | every chain | 4 (slice), 20 (top) | 4, 20 | `make scan-shift-slice scan-shift-top` |
 | revision B pins on north, east and west edges | none moved | | none moved (1,396 pins) | `make compare-pins` (DEFs, pin order, LEF) |
 | hand-off views read back | every item | slice 22, top 34 items | 22, 34 | `make check-views` |
-| mutants caught, all modules | >= 26 of 30 | slice 28, top 26 | same RTL | sign-off `mutants` |
+| mutants caught, all modules | >= 26 of 30 | slice 27 (28 in run 14), top 26 | slice 27, top 26 | sign-off `mutants` |
 | planted reset faults caught | every one | 9 of 9 | 9 of 9 | sign-off `faults` |
 | coverage, lines and branches | >= 90% | slice 100%, top 99.8% and 99.7% | same RTL | sign-off `coverage` |
 | slice cells | about 26,000 | 22,616 synthesized, 28,981 placed | 29,719 placed | sign-off |
@@ -82,7 +85,9 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   input within the reset. The slice's accept counter's reset value is
   restarted by the reset sweep before a port can see it.
 - The slice's equivalence proof of one mutant (an update kind compare) can
-  time out on a loaded machine; its count then drops by one.
+  stay undecided on a loaded machine, and the mutant then counts as a
+  survivor: it did in the release run (27 of 30 at both slices, against 28
+  in run 14, bar 26).
 - The pseudo-LRU victim check gives each set its own random sequence from
   the bench's seed, and only seed 1 (the one sign-off runs) was tried
   against mutants.
@@ -98,11 +103,10 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 - In revision B the mean clock arrival at the top's registers lies 11.8 ps
   before the middle of the insertion that its timing view publishes; the
   integration notes give the mean that the port budgets count from.
-- The bench in the four-state simulator (`make bench-four-state`) was not
-  run on this session's bench, whose new cases were built in Verilator only.
-  Two premise checks of the new cases (that a key was not cached before, and
-  that no other update came first after a core reset) were not seen to fail.
-  The bench's twelve runs take about 45 s in sign-off.
+- The release run's clone had no locked limits beside it, so sign-off's
+  `lock` check was not applicable there; `signoff lock` on the same
+  `signoff/` folder passed after the run (run 15).
+- The bench's twelve runs take about 40 s in sign-off.
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
