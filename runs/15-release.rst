@@ -165,3 +165,28 @@ On the same commit's RTL and bench, one core beside the release run:
   eight slices, and a second update before the planned one made "another
   update came before the first one after a core reset" fail. Both premise
   checks are now seen to fail.
+
+Integration run on the tag
+--------------------------
+
+``.ci/run`` passed (exit 0, 1,931 s) on a fresh clone of the tag ``v1.0``
+(commit 983e27b), with an empty HOME and eight cores: slice mutants 28 of 30
+(the update kind compare proved equivalent there), control 20 of 20; top
+mutants 26 of 30, control 16 of 20; the slice through placement, its
+equivalence with the RTL, the floorplan, scan and Vt checks, early sign-off
+of both levels, and the IR split, view and pin checks on their own cases.
+
+Not landed
+----------
+
+A further revision of the bench (late lookups in every waiting slot of
+every slice, stalled response ports in every slice) stays outside the
+release and is not committed. Run on its own in a scratch clone, it passed
+every run in the four-state simulator with seeds 1, 2 and 3, kept coverage
+at 100% (slice) and 99.8% / 99.7% (top), caught the nine planted reset
+faults, and raised the top's control mutants from 16 to 18 of 20 (the free
+slot taken in ``u_slice5`` and the response's waiting flag in ``u_slice3``
+are now caught; the whole draw stays at 26 of 30) with the slice at 28 of
+30. Its gate-level simulation was started and stopped unfinished when the
+session's time ran short, so it was not run; until it is, the bench of the
+release stands.
