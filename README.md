@@ -107,6 +107,9 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   `lock` check was not applicable there; `signoff lock` on the same
   `signoff/` folder passed after the run (run 15).
 - The bench's twelve runs take about 40 s in sign-off.
+- A further bench revision that catches two more of the top's control
+  mutants (18 of 20) is measured but not committed: its gate-level
+  simulation has not been run (`runs/15-release.rst`, Not landed).
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
