@@ -176,6 +176,27 @@ The block sends at most one search for each of 32 identifiers. An identifier is
 reused only after its answer has been transferred. The TCAM answers each search
 once, in any order and after any delay, with the result and the range length.
 
+In release 1.1 the ``SEARCH_LIMIT`` register caps the identifiers in use, for a
+TCAM with fewer search contexts or one shared with another client. A search
+counts against the limit from the cycle it is opened, which is before it is
+sent, until its answer has been passed on to the slices, which is after the
+answer's transfer. The contract is:
+
+* Every search opened after a write to ``SEARCH_LIMIT`` has taken effect
+  carries an identifier below the new limit. A write has taken effect by the
+  time its AHB-Lite data phase ends.
+* Up to four searches opened before the write (two in the search queue and two
+  in the output register and skid buffer in front of ``tcam_req``) may still be
+  sent after the write has completed, with identifiers at or above the new
+  limit. They are answered and delivered as before.
+* While as many searches are open as the limit allows, no search is opened.
+  A lookup that would join a search already open waits as well, and every
+  later search waits behind it, exactly as release 1.0 waits with all 32
+  identifiers open. So once the searches opened before a lowering have been
+  answered, at most ``SEARCH_LIMIT`` identifiers are outstanding at the TCAM.
+* With the limit at 32, its value after reset, the block behaves cycle for
+  cycle as release 1.0.
+
 The range length is the length of the shortest prefix of the searched key that
 no more specific route overlaps, and never shorter than the index length (24
 destination bits for IPv4, 48 for IPv6). So every key in the range has the
@@ -270,6 +291,11 @@ transfers get a zero-wait OKAY.
      - ``BUMPS``
      - RO
      - updates shorter than the index (epoch changes)
+   * - 0x020
+     - ``SEARCH_LIMIT``
+     - RW
+     - bits 5:0, the most searches open at once, 1 to 32; 32 after a core
+       reset; other bits read 0. Release 1.1 only: release 1.0 answers ERROR
    * - 0x100 + 8s
      - ``HITS<s>``
      - RO
@@ -292,6 +318,20 @@ the table, for ``hsize`` other than 2, for an unaligned address, and for an
 access to a core-domain register while the core is in reset. A write to a
 read-only register is ignored and answered OKAY.
 
+``SEARCH_LIMIT`` takes bits 5:0 of a write and ignores bits 31:6. A value from
+1 to 32 becomes the limit. A value of 0 or of 33 to 63 leaves the register as
+it was. Either write is answered OKAY, so software reads the register back to
+see what was taken. For example, writes of 0x0000_0104 and 0x0000_0020 set 4
+and 32, and writes of 0, 0x0000_0021, 0x0000_003F and 0x0000_0040 change
+nothing. Inside the core the new value governs the merge table from the second
+core cycle after the register takes it, which is well before the acknowledge
+returns across the crossing (see the specification's cycle table). The
+register is best written before traffic starts. It may also be raised or
+lowered under traffic, with the outcome given under the search contract above.
+
+Release 1.0 answers an access to 0x020 with ERROR, like any unmapped address,
+and release 1.1 answers OKAY, so a read of 0x020 tells the releases apart.
+
 Resets
 ------
 
@@ -305,7 +345,8 @@ rising edge of ``hclk`` that samples it.
 A core reset (``rst_n`` low) on its own:
 
 * empties every table, invalidates the cache and returns the epoch to 0;
-* returns ``CTRL`` and every counter to their reset values;
+* returns ``CTRL``, ``SEARCH_LIMIT`` (to 32) and every counter to their reset
+  values;
 * holds every ``clk`` port quiet: ``lkp<s>_req_ready``, ``lkp<s>_rsp_valid``,
   ``tcam_req_valid``, ``tcam_rsp_ready``, ``upd_req_ready`` and
   ``upd_ack_valid`` are 0 in the same cycle as the logic behind them enters
@@ -334,9 +375,9 @@ while ``hresetn`` is low, and ``hresetn`` must be released synchronously to
 ``hclk``, at the same timing as the bus's other inputs. A transfer under way
 when the reset is asserted is abandoned. A write to a core-domain register that
 was already passed to the core completes there, and one that was not is
-dropped. The core keeps running and keeps ``CTRL`` and the counters. A
-transfer whose address phase is in the first cycle after ``hresetn`` rises is
-served normally.
+dropped. The core keeps running and keeps ``CTRL``, ``SEARCH_LIMIT`` and the
+counters. A transfer whose address phase is in the first cycle after
+``hresetn`` rises is served normally, a write to ``SEARCH_LIMIT`` included.
 
 Scan
 ----
@@ -401,3 +442,15 @@ must accept both.
        ``rst_n`` rises). In between, either is allowed.
    * - Core reset while a core-domain register access is waiting
      - The access ends with ERROR.
+   * - Write that lowers ``SEARCH_LIMIT`` below the number of open searches,
+       with ``tcam_req_ready`` high or low
+     - Open searches are answered as before, including up to four opened and
+       not yet sent, which leave with identifiers at or above the new limit.
+       No search is opened until fewer than the new limit are open, and every
+       one opened from then on has an identifier below it.
+   * - Write that raises ``SEARCH_LIMIT`` while searches wait at the limit
+     - The waiting search is opened once the new value has taken effect.
+   * - Lookup whose search would join an open search while the limit is
+       reached
+     - It waits, and later searches wait behind it, until an open search has
+       been answered and passed on.

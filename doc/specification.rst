@@ -323,6 +323,71 @@ sets are seen by every later fill. Fills, clears and epoch changes reach each sl
 ordered channel, which never stalls, because fills are sent only against
 credits for the slice's write queue.
 
+Search limit
+~~~~~~~~~~~~
+
+Release 1.1 adds the core register ``SEARCH_LIMIT`` at 0x020, the most merge
+entries that may be open at once (1 to 32, 32 after a core reset). The merge
+table counts its open entries in a 6-bit register: up when a search opens an
+entry in the act stage, down when an entry's fill is issued. An entry is
+released only after its answer was set, which needs it open, so the count
+always equals the number of open entries. One cycle ahead, the table compares
+the next count with the limit and registers the result, ``at_limit``, which
+holds the act stage exactly where a full table holds it in release 1.0: a
+search that would open an entry and one that would join an open entry both
+wait, and the searches behind them wait too. With the limit at 32, ``at_limit``
+is high exactly when all 32 entries are open, so the block is release 1.0
+cycle for cycle.
+
+The act stage takes the lowest free entry. While fewer entries than the limit
+*L* are open, at most *L* - 1 of the entries 0 to *L* - 1 are open, so the
+lowest free entry is below *L*, and every entry opened under a limit has an
+identifier below it. Entries opened before a lowering keep their identifiers,
+and up to four of them can still be in the search queue (two entries) and in
+the TCAM port's output and skid registers.
+
+The write crosses as every core register write does, now with bits 5:0 of
+``hwdata`` held across the crossing in place of bit 0 alone. Counting from
+cycle *S*, in which the core registers take the synchronized request:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - What happens
+   * - *S*
+     - index, write bit and data are captured
+   * - *S* + 1
+     - the write is made: a value from 1 to 32 is stored at the end of the
+       cycle, any other value is dropped
+   * - *S* + 2
+     - the limit compare reads the new value; the acknowledge is high
+   * - *S* + 3
+     - the act stage is held or released by the new limit
+   * - *S* + 2 and later
+     - the acknowledge reaches the AHB slave through its synchronizer, and
+       the write completes at least two ``hclk`` cycles later
+
+The count moves in the cycle after the event, and the act stage sees it one
+cycle later still, which matches the open flags of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event in cycle *t*
+     - First cycle with the new count in force
+   * - a search opens an entry
+     - *t* + 1: a second search can act only if the count is still below
+       the limit
+   * - a fill is issued and frees its entry
+     - *t* + 1: a search waiting at the limit acts in this cycle, as a
+       search waiting on a full table does in release 1.0
+
+A core reset clears the count and ``at_limit`` and returns the limit to 32. A
+fabric reset alone leaves all three.
+
 Size of the top
 ~~~~~~~~~~~~~~~
 
