@@ -71,6 +71,96 @@ applies the message, and a fill is dropped at its write slot if it carries
 receiving state does not expect, such as a fill for a prefix with no searching
 entry, stops the run with an error.
 
+Search limit
+~~~~~~~~~~~~
+
+Release 1.1 adds the search limit of the specification's "Search limit"
+section. The message model holds it as ``search_limit``, from 1 to the number
+of merge entries (two), and a rule may write it to the other value in any
+state. A search opens a merge entry, or joins one, only while fewer entries are
+open than the limit. An entry is open from the search that opens it until its
+last fill is sent, so the count is taken from the entry states and needs no
+register of its own. Entries opened before a write are left alone and go on to
+the TCAM and to their fills.
+
+The invariant "no merge entry opened at the limit" holds the number of open
+entries to the limit plus ``excess``, the entries that were open above the
+limit when it was last written and are still open. A write sets ``excess`` and
+every freed entry takes one off it. While ``excess`` is above zero no entry can
+be opened, so every entry freed then is one from before the write. Once those
+have been answered, no more entries are open than the limit allows, which is
+the search contract of the interface section "TCAM search and return" at this
+level. The deadlock invariant calls the same guard functions as the two act
+rules, so a guard that holds a search for good is reported there.
+
+Because the limit write is enabled in every state, rumur's stuck-state check
+can no longer fire in this model, and the "no deadlock" invariant is the only
+deadlock check left in it. Before the limit was added the model let a search
+join an entry with both entries open. The specification's act stage holds that
+join in release 1.0 as well, so the model now does the same.
+
+The runs below used rumur 2025.02.02 with one thread, pinned to two cores,
+the generated C compiled with ``-O2 -mcx16``. The changed copies were kept
+outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - before the limit
+     - 2,618,888
+     - 11,198,364
+     - 107 s
+     - no error
+   * - with the limit, as it stands
+     - 5,237,776
+     - 27,383,704
+     - 260 s
+     - no error
+   * - opens allowed while the count equals the limit
+     - 5,121
+     - 14,269
+     - 0 s
+     - no merge entry opened at the limit
+   * - opens held one entry below the limit
+     - 87
+     - 125
+     - 0 s
+     - no deadlock
+   * - joins allowed at the limit
+     - 5,237,776
+     - 27,415,664
+     - 262 s
+     - none (see below)
+
+The trace of the first changed copy is short. Slice 0 misses on P1 and slice 1
+on P0, both searches are sent, slice 0's opens an entry, the limit is written
+to 1, and slice 1's search opens the second entry.
+
+The run as it stands leaves 40 s of the five-minute limit with one thread.
+Some of the contract is not in the model:
+
+* The merge entries are a scalarset, so identifiers have no order. The model
+  can't state that an entry opened under a limit has an identifier below it,
+  or that the lowest free entry is taken. That rests on the counting argument
+  in the specification and on the testbench.
+* Holding a join at the limit changes no reachable state. The changed copy
+  that allows the join reaches the same 5,237,776 states. The slices' searches interleave freely and have no common act stage,
+  so a join held at the limit reaches the same state as one made before the
+  limit was written. The rule that later searches wait behind a held one is a
+  matter of order and timing and is left to the testbench.
+* The model is untimed. A write takes effect at once, with no ``at_limit``
+  register and none of the cycles between the write and the act stage. There
+  is no search queue or TCAM output register, so the searches still sent after
+  a lowering are the entries waiting for the TCAM, two at most here.
+* A fill goes to the slices of a mask one at a time and the entry is freed
+  after the last, where the specification sends it to all of them at once.
+* The pipeline model has no merge table and takes no part in this.
+
 Pipeline model
 --------------
 
@@ -147,6 +237,10 @@ What the models check
    * - one miss entry per prefix in a slice, one search per prefix
      - invariant
      - invariant
+   * - no merge entry is opened while as many are open as the search limit
+       allows
+     - invariant
+     - not modelled
    * - a first search never brings back a range that is already installed
      - not checked
      - at every write
@@ -155,7 +249,7 @@ What the models check
      - at every hit taken
    * - no deadlock
      - every state with work left has a protocol step enabled without new
-       lookups or updates; rumur's stuck-state check
+       lookups, updates or limit writes
      - from every state with no update open, a drain (no new lookups or
        updates, response port ready, the top answering at once) empties the
        slice within 16 cycles
@@ -163,9 +257,10 @@ What the models check
 Results
 -------
 
-The figures below are from the last ``make model`` run on the files as they
-stand, with four threads on a shared machine. The time limit for each model is
-300 s.
+The pipeline model's figures are from the last ``make model`` run on the
+files as they stand, with four threads on a shared machine. The message
+model's are from the single-threaded run after the search limit was added
+(see Search limit above). The time limit for each model is 300 s.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +271,9 @@ stand, with four threads on a shared machine. The time limit for each model is
      - Time
      - Result
    * - message model
-     - 2,618,888
-     - 11,198,364
-     - 47 s
+     - 5,237,776
+     - 27,383,704
+     - 260 s
      - no error
    * - pipeline model
      - 8,667,715

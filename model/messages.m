@@ -14,6 +14,8 @@ type
   slice_t: 0..SLICES-1;
   entry_t: scalarset(ENTRIES);
   merge_t: scalarset(MERGES);
+  merge_count_t: 0..MERGES;
+  limit_t: 1..MERGES;
   tag_t: scalarset(TAGS);
   prefix_t: 0..1;
   half_t: 0..1;
@@ -116,6 +118,11 @@ type
 var
   slices: array [slice_t] of slice_rec_t;
   merges: array [merge_t] of merge_rec_t;
+  search_limit: limit_t;
+
+  -- Entries open above the limit when it was last written, less those freed
+  -- since. Only the invariant reads it.
+  excess: 0..MERGES-1;
   update: update_t;
   updates_left: 0..UPDATES;
 
@@ -292,6 +299,8 @@ begin
     undefine merges[g];
     merges[g].state := G_FREE;
   endfor;
+  search_limit := MERGES;
+  excess := 0;
   undefine update;
   update.phase := U_IDLE;
   updates_left := UPDATES;
@@ -441,10 +450,42 @@ begin
          & merges[g].key.prefix = p & !merges[g].marked;
 end;
 
+function open_merges(): merge_count_t;
+var count: merge_count_t;
+begin
+  count := 0;
+  for g: merge_t do
+    if merges[g].state != G_FREE then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- At the limit the act stage holds joins as well as opens
+function at_limit(): boolean;
+begin
+  return open_merges() >= search_limit;
+end;
+
+function may_join(s: slice_t; g: merge_t): boolean;
+begin
+  return slices[s].search.valid & !slices[s].search.repeat
+         & joinable(g, slices[s].search.key.prefix)
+         & !at_limit();
+end;
+
+function may_open(s: slice_t; g: merge_t): boolean;
+begin
+  return slices[s].search.valid & merges[g].state = G_FREE
+         & (slices[s].search.repeat
+            | !exists j: merge_t do joinable(j, slices[s].search.key.prefix) endexists)
+         & !at_limit();
+end;
+
 ruleset s: slice_t; g: merge_t do
   rule "search joins merge entry"
-    slices[s].search.valid & !slices[s].search.repeat
-    & joinable(g, slices[s].search.key.prefix)
+    may_join(s, g)
   ==>
   begin
     assert !merges[g].mask[s] "slice already in the merge entry";
@@ -454,9 +495,7 @@ ruleset s: slice_t; g: merge_t do
   endrule;
 
   rule "search opens merge entry"
-    slices[s].search.valid & merges[g].state = G_FREE
-    & (slices[s].search.repeat
-       | !exists j: merge_t do joinable(j, slices[s].search.key.prefix) endexists)
+    may_open(s, g)
   ==>
   begin
     merges[g].state := G_TCAM;
@@ -509,6 +548,25 @@ ruleset g: merge_t; s: slice_t do
     if !exists i: slice_t do merges[g].mask[i] endexists then
       undefine merges[g];
       merges[g].state := G_FREE;
+      if excess > 0 then
+        excess := excess - 1;
+      endif;
+    endif;
+  endrule;
+endruleset;
+
+-- Search limit register, written at any time
+
+ruleset limit: limit_t do
+  rule "search limit written"
+    limit != search_limit
+  ==>
+  begin
+    search_limit := limit;
+    if open_merges() > limit then
+      excess := open_merges() - limit;
+    else
+      excess := 0;
     endif;
   endrule;
 endruleset;
@@ -768,6 +826,12 @@ invariant "no old line can hit"
     -> fresh_enough(slices[s].lines[p][r].age, p, slices[s].applied)
   endforall endforall endforall;
 
+-- An entry opened under the current limit never takes the count above it, so
+-- the count stays within the limit plus the entries left from before the
+-- last write.
+invariant "no merge entry opened at the limit"
+  open_merges() <= search_limit + excess;
+
 invariant "one search per prefix in a slice"
   forall s: slice_t do forall p: prefix_t do
     (exists g: merge_t do
@@ -807,10 +871,7 @@ begin
         | (exists e: entry_t do
              slices[s].entries[e].state = E_CREDIT & !slices[s].search.valid
            endexists)
-        | (slices[s].search.valid
-           & ((!slices[s].search.repeat
-               & exists g: merge_t do joinable(g, slices[s].search.key.prefix) endexists)
-              | exists g: merge_t do merges[g].state = G_FREE endexists))
+        | (exists g: merge_t do may_join(s, g) | may_open(s, g) endexists)
       endexists;
 end;
 
