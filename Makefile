@@ -143,6 +143,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/scan_shift.mk
 include flow/checks.mk
+include flow/eco.mk
 
 # Continuous integration, the README's test command: the locked limits, the
 # design files and the bench with its coverage and mutants at both levels, the slice's flow

@@ -1,0 +1,19 @@
+# Patch logic of the search-limit ECO, synthesized alone. Inputs taken at
+# flip-flop outputs arrive early. Inputs taken at a register's D pin or a clock
+# gate's enable arrive late in the cycle, and the outputs that replace them
+# must follow quickly, so their logic is built for delay.
+
+foreach {clock period} {clk 800 hclk 2500} {
+    if {[llength [get_ports -quiet $clock]] == 0} {
+        continue
+    }
+    create_clock -name $clock -period $period [get_ports $clock]
+    set_input_delay 150 -clock $clock [get_ports -quiet -filter "direction == input" \
+        {reset *_n *_n[*] search_limit* request_data* haddr* hsel htrans_nonidle hready hsize* hwdata* hresetn}]
+    set_input_delay 450 -clock $clock [get_ports -quiet -filter "direction == input" \
+        {entry*_push channel_load full_next read_data_next* state*_next error_next}]
+    set_output_delay 60 -clock $clock [get_ports -quiet -filter "direction == output" \
+        {full_next_limited read_data_next_with_limit* state*_next_mapped error_next_mapped}]
+    set_output_delay 500 -clock $clock [get_ports -quiet -filter "direction == output" \
+        {queue_ready search_limit* request_data*}]
+}

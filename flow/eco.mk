@@ -1,0 +1,114 @@
+# Release 1.1 as an ECO on release 1.0's routed top. rtl/, tb/, the
+# constraints and the layout of release 1.0 stay as they are. The patches in
+# eco/ are applied to a copy in build/eco, which is synthesized as the
+# reference of the change, and the ECO stages edit the routed top of each
+# revision. The slices are release 1.0's.
+
+ECO_COPY := build/eco
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RUNS ?= $(shell cat eco/bench_runs.txt 2>/dev/null)
+ECO_TOP_RTL := $(addprefix $(ECO_COPY)/,$(TOP_RTL))
+ECO_DESIGN := $(ECO_COPY)/designs/prc_top.json
+ECO_SYNTH := build/prc_top_eco/synth
+ECO_NETLIST := $(ECO_SYNTH)/prc_top.v
+eco_layout := build/prc_top_eco/layout/rev$(REVISION)
+top_start := build/prc_top/layout/rev$(REVISION)
+
+# Patched copy of rtl/ and tb/, and its design file
+ECO_COPY_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv) designs/prc_top.json scripts/eco_design.py
+$(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_COPY_INPUTS),$(ECO_RUNS))
+
+$(ECO_COPY)/copy.done: $(ECO_COPY)/inputs.sha | $(ECO_COPY_INPUTS)
+	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb $(ECO_COPY)/designs $@
+	mkdir -p $(ECO_COPY)/designs
+	cp -r rtl tb $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
+	python3 scripts/eco_design.py designs/prc_top.json --copy $(ECO_COPY) \
+	    $(foreach run,$(ECO_RUNS),--run '+test=$(run) +seed=1') -o $(ECO_DESIGN)
+	touch $@
+
+$(ECO_TOP_RTL) $(ECO_DESIGN): $(ECO_COPY)/copy.done
+
+.PHONY: eco-copy synth-eco equiv-eco
+eco-copy: $(ECO_COPY)/copy.done
+
+# Synthesis of the patched top, with the settings of release 1.0's
+ECO_SYNTH_INPUTS := $(ECO_COPY)/copy.done constraints/prc_top_func.sdc tools/synth.tcl tools/tools.mk
+$(call content_stamp,$(ECO_SYNTH)/inputs.sha,$(ECO_SYNTH_INPUTS) $(ECO_PATCHES),$(SLOW_LIBS) $(TOOL_VERSIONS))
+
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha $(ECO_COPY)/copy.done
+	$(call synthesize,prc_top,$(ECO_SYNTH),$(ECO_TOP_RTL),constraints/prc_top_func.sdc,prc_slice,)
+	cp constraints/prc_top_func.sdc $(ECO_SYNTH)/prc_top.sdc
+	cat $(ECO_SYNTH)/summary.txt
+
+synth-eco: $(ECO_NETLIST)
+
+$(ECO_SYNTH)/equiv.passed: $(ECO_NETLIST) tools/equiv_prc_top.yaml tools/tools.mk
+	rm -f $@
+	$(call prove_equivalent,prc_top,$(ECO_SYNTH),$(ECO_TOP_RTL),prc_slice)
+	touch $@
+
+equiv-eco: $(ECO_SYNTH)/equiv.passed
+
+# The patch logic of each changed unit, synthesized alone with the top's
+# settings. The ECO stage copies these cells into the routed top.
+ECO_PATCH_MODULES := prc_eco_merge_table prc_eco_registers prc_eco_ahb_slave
+ECO_PATCH_DIR := build/prc_top_eco/patch
+eco_patch_done := $(foreach module,$(ECO_PATCH_MODULES),$(ECO_PATCH_DIR)/$(module).done)
+
+$(ECO_PATCH_DIR)/%.done: flow/prc_top_eco/%.v constraints/prc_top_eco_patch.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,$(ECO_PATCH_DIR)/$*,flow/prc_top_eco/$*.v,constraints/prc_top_eco_patch.sdc,,)
+	touch $@
+
+.PHONY: eco-patch
+eco-patch: $(eco_patch_done)
+
+# The ECO stages, each in a session of its own
+define eco_stage
+@mkdir -p $(eco_layout)
+@echo "layout: prc_top_eco $1, revision $(REVISION), log in $(eco_layout)/$1.log"
+@start=$$(date +%s); \
+CORNER=SS FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) SDC_ACCEPTED="$(PNR_SDC_ACCEPTED)" \
+REVISION=$(REVISION) THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(CURDIR)/$(eco_layout) \
+NETLIST=$(CURDIR)/$(ECO_NETLIST) SDC_FILE=$(CURDIR)/constraints/prc_top_func.sdc SLICE_LAYOUT=$(CURDIR)/$(slice_layout) \
+START_LAYOUT=$(CURDIR)/$(top_start) PATCH_DIR=$(CURDIR)/$(ECO_PATCH_DIR) \
+taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/prc_top_eco/$1.tcl > $(eco_layout)/$1.log 2>&1 \
+    || { tail -40 $(eco_layout)/$1.log; exit 1; }; \
+echo "layout: prc_top_eco $1 took $$(( $$(date +%s) - start )) s" | tee -a $(eco_layout)/times.txt
+endef
+
+eco_scripts := flow/prc_top_eco/setup.tcl flow/prc_top/setup.tcl flow/common/stage.tcl flow/common/platform.tcl
+
+$(eco_layout)/7_2_route.odb: $(top_start)/6_final.odb $(eco_patch_done) flow/prc_top_eco/patch.tcl $(eco_scripts)
+	$(call eco_stage,patch)
+
+.PHONY: eco-place
+eco-place: $(eco_layout)/7_2_route.odb
+
+$(eco_layout)/7_3_repair.odb: $(eco_layout)/7_2_route.odb flow/prc_top_eco/repair.tcl
+	$(call eco_stage,repair)
+
+$(eco_layout)/6_final.odb: $(eco_layout)/7_3_repair.odb flow/prc_top_eco/finish.tcl
+	$(call eco_stage,finish)
+
+$(eco_layout)/prc_top.gds: $(eco_layout)/6_final.odb $(slice_layout)/prc_slice.gds flow/common/gds.py
+	$(call layout_gds,$(eco_layout),prc_top,$(slice_layout)/prc_slice.lef,$(slice_layout)/prc_slice.gds)
+
+# Hand-off views of the patched top, one corner a session, by the top's own
+# view script
+eco_views := $(eco_layout)/prc_top.lef $(eco_layout)/prc_top_pins.txt $(foreach view,ss tt ff,$(eco_layout)/prc_top_$(view).lib)
+$(eco_views): export ABSTRACT_STAGE := 6_final
+$(eco_layout)/prc_top.lef $(eco_layout)/prc_top_pins.txt $(eco_layout)/prc_top_ss.lib &: $(eco_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC))
+
+$(eco_layout)/prc_top_tt.lib: $(eco_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC),TT)
+
+$(eco_layout)/prc_top_ff.lib: $(eco_layout)/6_final.odb $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC),FF)
+
+.PHONY: eco-repair eco-finish eco-gds eco-views
+eco-repair: $(eco_layout)/7_3_repair.odb
+eco-finish: $(eco_layout)/6_final.odb
+eco-gds: $(eco_layout)/prc_top.gds
+eco-views: $(eco_views)
