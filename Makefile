@@ -165,9 +165,10 @@ ci:
 .PHONY: ci
 
 # Sign-off of both revisions: synthesis once, then each revision on its own
-# cores, both levels rebuilt to GDS, the sign-off command at each level (the
-# slice first, since the top's levels check reads its report), then the
-# project's own checks of what the command doesn't measure. Every step runs,
+# cores, both levels of release 1.0 rebuilt to GDS and the ECO of release 1.1
+# applied to that top, the sign-off command at each level (the slice first,
+# since the tops' levels check reads its report), then the project's own
+# checks of what the command doesn't measure, on both tops. Every step runs,
 # and the target fails if any of them failed. The layout keeps four threads,
 # so that it repeats the recorded runs exactly. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS ?=
@@ -177,7 +178,7 @@ signoff_cpus_A := 0-6
 signoff_cpus_B := 7-13
 
 signoff:
-	$(MAKE) synth-slice synth-top
+	$(MAKE) synth-slice synth-top synth-eco eco-patch
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
 	for revision in A B; do \
@@ -191,12 +192,15 @@ signoff:
 	wait $$job_A || status=1; \
 	wait $$job_B || status=1; \
 	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_LOGS)/compare_pins.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory compare-pins-eco > $(SIGNOFF_LOGS)/compare_pins_eco.log 2>&1 || status=1; \
 	for revision in A B; do \
 	    echo "signoff: revision $$revision"; \
 	    grep -E '^(SIGNOFF |signoff: |ok |FAIL|flat_timing|ir_split|check_views)' $(SIGNOFF_LOGS)/rev$$revision.log; \
 	done; \
 	echo "signoff: pins of revision B against A"; \
 	grep -E '^(check_floorplan|check_views|FAIL)' $(SIGNOFF_LOGS)/compare_pins.log; \
+	echo "signoff: pins of release 1.1, revision B against A and each against release 1.0"; \
+	grep -E '^(check_floorplan|check_views|ok |FAIL)' $(SIGNOFF_LOGS)/compare_pins_eco.log; \
 	echo "signoff: both revisions took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -205,16 +209,21 @@ top_final_netlist = build/prc_top/layout/rev$(REVISION)/prc_top.v
 
 signoff-revision:
 	$(MAKE) gds-slice abstract-slice gds-top abstract-top
+	$(MAKE) eco-gds eco-views
 	@status=0; \
 	taskset -c $(CPUS) signoff run signoff/prc_slice.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	taskset -c $(CPUS) signoff run signoff/prc_top.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
-	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split check-views; do \
+	taskset -c $(CPUS) signoff run signoff/prc_top_eco.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
+	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split check-views \
+	        $(ECO_CHECKS); do \
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	echo "signoff: Vt share of each final netlist and of the block as placed"; \
+	echo "signoff: Vt share of each final netlist and of the block as placed, release 1.0 then 1.1"; \
 	python3 scripts/check_vt.py $(slice_final_netlist) $(top_final_netlist) \
 	    --block $(top_final_netlist) $(slice_final_netlist) || status=1; \
+	python3 scripts/check_vt.py $(eco_layout)/prc_top.v \
+	    --block $(eco_layout)/prc_top.v $(slice_final_netlist) || status=1; \
 	echo "signoff: revision $(REVISION) $$([ $$status = 0 ] && echo passed || echo failed)"; \
 	exit $$status
 

@@ -112,3 +112,102 @@ eco-repair: $(eco_layout)/7_3_repair.odb
 eco-finish: $(eco_layout)/6_final.odb
 eco-gds: $(eco_layout)/prc_top.gds
 eco-views: $(eco_views)
+
+# The project's own checks on the patched top's final files, as for
+# release 1.0: floorplan and scan targets, scan shift through every chain, flat
+# timing with the slices, the IR split, the read-back of its views, Vt shares
+ECO_CHECKS := check-floorplan-eco scan-shift-eco flat-timing-eco ir-split-eco check-views-eco
+.PHONY: $(ECO_CHECKS) check-vt-eco
+
+check-floorplan-eco: $(eco_layout)/6_final.odb
+	@LEVEL=prc_top REVISION=$(REVISION) DEF_FILE=$(eco_layout)/6_final.def SLICE_LAYOUT=$(CURDIR)/$(slice_layout) \
+	    $(check_environment) scripts/check_floorplan.tcl > $(eco_layout)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(ok|FAIL|info) |^check_floorplan' $(eco_layout)/check_floorplan.log; exit $$status
+
+scan-shift-eco:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_LAYOUT=$(eco_layout) SCAN_SHIFT_DIR=build/scan_shift/eco
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_LAYOUT=$(eco_layout) FLAT_OUT=build/flat/eco/rev$(REVISION)
+
+ir-split-eco:
+	$(MAKE) --no-print-directory ir-split \
+	    IR_SPLIT_REPORTS="build/signoff/prc_slice-$(REVISION)/report.json build/signoff/prc_top_eco-$(REVISION)/report.json"
+
+# Hand-off views of the patched top with release 1.0's slice, read back
+eco_handoff := build/handoff/eco/rev$(REVISION)
+.PHONY: handoff-eco
+handoff-eco: eco-gds eco-views gds-slice abstract-slice
+	rm -rf $(eco_handoff)
+	mkdir -p $(eco_handoff)/prc_top $(eco_handoff)/prc_slice
+	cp $(eco_layout)/prc_top.gds $(eco_layout)/prc_top.lef $(eco_layout)/prc_top.v $(eco_layout)/prc_top_pins.txt \
+	    $(eco_layout)/prc_top_ss.lib $(eco_layout)/prc_top_tt.lib $(eco_layout)/prc_top_ff.lib $(eco_handoff)/prc_top/
+	cp $(eco_layout)/6_final.spef $(eco_handoff)/prc_top/prc_top.spef
+	cp constraints/prc_top_func.sdc constraints/prc_top_shift.sdc $(eco_handoff)/prc_top/
+	cp $(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib $(eco_handoff)/prc_slice/
+	@echo "handoff: views of release 1.1, revision $(REVISION), in $(eco_handoff)"
+
+check-views-eco: handoff-eco
+	taskset -c $(CHECK_CPUS) python3 scripts/check_views.py level --design prc_top --label "release 1.1 revision $(REVISION)" \
+	    --lef $(eco_handoff)/prc_top/prc_top.lef --pins $(eco_handoff)/prc_top/prc_top_pins.txt --def $(eco_layout)/6_final.def \
+	    --lib-ss $(eco_handoff)/prc_top/prc_top_ss.lib --lib-tt $(eco_handoff)/prc_top/prc_top_tt.lib \
+	    --lib-ff $(eco_handoff)/prc_top/prc_top_ff.lib --netlist $(eco_handoff)/prc_top/prc_top.v \
+	    --sdc $(eco_handoff)/prc_top/prc_top_func.sdc --sdc-shift $(eco_handoff)/prc_top/prc_top_shift.sdc \
+	    --rtl $(ECO_COPY)/rtl/prc_top.v --measure-arrival --spef $(eco_handoff)/prc_top/prc_top.spef \
+	    --platform $(PLATFORM_DIR) --block-lef $(eco_handoff)/prc_slice/prc_slice.lef \
+	    --block-lib $(eco_handoff)/prc_slice/prc_slice_ss.lib
+
+check-vt-eco:
+	python3 scripts/check_vt.py $(eco_layout)/prc_top.v --block $(eco_layout)/prc_top.v $(slice_layout)/prc_slice.v
+
+# The top's pins of release 1.1: revision B against A on the final DEFs, the
+# committed views of B against A, and each revision's committed views against
+# release 1.0's, which must be equal apart from their first line
+.PHONY: compare-pins-eco
+compare-pins-eco:
+	$(MAKE) eco-finish REVISION=A
+	$(MAKE) eco-finish REVISION=B
+	@status=0; \
+	LEVEL=prc_top REVISION=B DEF_FILE=build/prc_top_eco/layout/revB/6_final.def \
+	    REFERENCE_DEF=build/prc_top_eco/layout/revA/6_final.def SLICE_LAYOUT=$(CURDIR)/build/prc_slice/layout/revB \
+	    $(check_environment) scripts/check_floorplan.tcl > build/prc_top_eco/layout/compare_pins.log 2>&1 || status=1; \
+	grep -E '^(ok|FAIL|info) |^check_floorplan' build/prc_top_eco/layout/compare_pins.log; \
+	python3 scripts/check_views.py compare --design prc_top \
+	    --reference-pins views/revA/prc_top_eco/prc_top_pins.txt --revised-pins views/revB/prc_top_eco/prc_top_pins.txt \
+	    --reference-lef views/revA/prc_top_eco/prc_top.lef --revised-lef views/revB/prc_top_eco/prc_top.lef || status=1; \
+	for revision in A B; do \
+	    for view in prc_top.lef prc_top_pins.txt; do \
+	        if diff <(tail -n +2 views/rev$$revision/prc_top/$$view) <(tail -n +2 views/rev$$revision/prc_top_eco/$$view) > /dev/null; then \
+	            echo "ok   revision $$revision $$view of release 1.1 equals release 1.0's"; \
+	        else \
+	            echo "FAIL revision $$revision $$view of release 1.1 differs from release 1.0's"; status=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$status
+
+# The small views of release 1.1 in views/, beside release 1.0's, written as
+# the views target writes those
+eco_views_dir := views/rev$(REVISION)/prc_top_eco
+.PHONY: views-eco
+views-eco: $(eco_views)
+	@rm -rf $(eco_views_dir)
+	@mkdir -p $(eco_views_dir)
+	@for source in $(eco_layout)/prc_top.lef $(eco_layout)/prc_top_ss.lib $(eco_layout)/prc_top_tt.lib $(eco_layout)/prc_top_ff.lib \
+	        $(eco_layout)/prc_top_pins.txt constraints/prc_top_func.sdc constraints/prc_top_shift.sdc; do \
+	    target=$(eco_views_dir)/$$(basename $$source); \
+	    skip=1; \
+	    case $$source in \
+	        *.lib) header="/* Generated by make views-eco REVISION=$(REVISION) at commit $(shell git rev-parse --short HEAD)$(views_changes) from $$source */"; \
+	               head -1 $$source | grep -q '^/\*.*\*/ *$$' && skip=2;; \
+	        *.lef) header="# Generated by make views-eco REVISION=$(REVISION) at commit $(shell git rev-parse --short HEAD)$(views_changes) from $$source"; \
+	               head -1 $$source | grep -q '^#' && skip=2;; \
+	        *) header="# Generated by make views-eco REVISION=$(REVISION) at commit $(shell git rev-parse --short HEAD)$(views_changes) from $$source";; \
+	    esac; \
+	    { echo "$$header"; tail -n +$$skip $$source; } > $$target.partial && mv $$target.partial $$target || exit 1; \
+	    case $$target in *.lib) sed -i '2,$${/^[[:space:]]*\/\*.*\*\/[[:space:]]*$$/d}' $$target;; esac; \
+	done
+	@if grep -l -i $(foreach tool,$(TOOL_NAMES),-e '$(tool)') -r $(eco_views_dir); then \
+	    echo "views-eco: the files above name a tool"; exit 1; fi
+	@ls -l $(eco_views_dir)/* | awk '{print "views: " $$5 " bytes " $$9}'
+

@@ -32,13 +32,20 @@ extract_and_annotate $build_dir/7_3_before_repair.spef
 report_corners 7_3_before_repair
 set setup_before [worst -max]
 set hold_before [worst -min]
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
-    puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, so nothing changes" $setup_before $hold_before]
+
+# Slew and load limits, with the scan enable's case lifted so that its net
+# counts too
+unset_case_analysis [get_ports $scan_enable]
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+read_constraints
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && $electrical_before == 0} {
+    puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins and no limit is broken, so nothing changes" \
+        $setup_before $hold_before]
     save_stage 7_3_repair
     return
 }
-puts [format "eco: setup %.1f ps, hold %.1f ps, against margins of %.1f and %.1f ps" \
-    $setup_before $hold_before $eco_setup_margin $eco_hold_margin]
+puts [format "eco: setup %.1f ps, hold %.1f ps, against margins of %.1f and %.1f ps, %d slew or load violations" \
+    $setup_before $hold_before $eco_setup_margin $eco_hold_margin $electrical_before]
 
 # Where every cell stands and what it is, so that moved and resized cells
 # and their nets can be found
@@ -49,14 +56,21 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Each repair runs only where its check misses: the hold repair also pads
-# endpoints that meet hold narrowly, which would touch far more than the patch
+# Each repair runs only where its check missed on the extracted patch. The
+# hold repair also pads endpoints that meet hold narrowly, which would touch
+# far more than the patch, and the estimates in between read hold worse than
+# the extraction does.
 remove_fillers
 global_route -start_incremental
+if {$electrical_before > 0} {
+    unset_case_analysis [get_ports $scan_enable]
+    repair_design
+    read_constraints
+}
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[worst -min] < $eco_hold_margin} {
+if {$hold_before < $eco_hold_margin} {
     repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 }
 buffer_bare_inputs BUFx3_ASAP7_75t_SL
