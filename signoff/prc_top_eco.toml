@@ -1,12 +1,14 @@
 include = "signoff/prc_top.limits.toml"
 name = "prc_top_eco-$revision"
-design = "build/eco/designs/prc_top.json"
+design = "$copy/designs/prc_top.json"
 
 # Release 1.1: the search-limit ECO on the routed top of release 1.0, in
 # outline revision A or B. The design file, RTL and bench are the patched copy
-# that make writes into build/eco. The slices are release 1.0's.
+# that make writes into build/eco (or another copy, -D copy=). The slices are
+# release 1.0's.
 [vars]
 revision = "A"
+copy = "build/eco"
 slice_lib_ss = "build/prc_slice/layout/rev$revision/prc_slice_ss.lib"
 slice_lib_tt = "build/prc_slice/layout/rev$revision/prc_slice_tt.lib"
 slice_lib_ff = "build/prc_slice/layout/rev$revision/prc_slice_ff.lib"
@@ -154,3 +156,21 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Faults of the search limit itself, planted in the ECO's patch: the first
+# write after a fabric reset ignored, the first write after a core reset
+# dropped, and the limit kept through a core reset
+[[fault]]
+patch = "tests/faults/limit_first_write_after_fabric_reset_ignored.patch"
+build = "make eco-copy"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/limit_first_write_after_core_reset_dropped.patch"
+build = "make eco-copy"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/limit_kept_by_core_reset.patch"
+build = "make eco-copy"
+fails = "bench"

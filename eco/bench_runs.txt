@@ -1,0 +1,1 @@
+limit limit_traffic
