@@ -150,7 +150,9 @@ include flow/eco.mk
 # through placement with its own checks, the placed netlist's equivalence with
 # the RTL, the early sign-off of each level, the floorplan, scan and Vt
 # checks of the placed slice, and the IR split, view and pin checks on their
-# own cases. Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
+# own cases; then for release 1.1 the same function checks on the patched
+# copy, the patched top's synthesis proved equal to its RTL, and its early
+# sign-off. Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
 CI_OUT := build/ci
 ci:
 	rm -rf $(CI_OUT)
@@ -161,6 +163,9 @@ ci:
 	signoff run signoff/prc_slice.toml -D revision=$(REVISION) --early build/prc_slice/layout/rev$(REVISION)/3_place.def
 	$(MAKE) early-top
 	$(MAKE) ir-split-cases check-views-cases compare-pins-cases
+	$(MAKE) eco-copy
+	signoff run signoff/prc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prc_top_eco
+	$(MAKE) equiv-eco early-eco
 
 .PHONY: ci
 

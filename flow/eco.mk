@@ -4,9 +4,12 @@
 # reference of the change, and the ECO stages edit the routed top of each
 # revision. The slices are release 1.0's.
 
-ECO_COPY := build/eco
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-ECO_RUNS ?= $(shell cat eco/bench_runs.txt 2>/dev/null)
+# ECO_TB_PATCH= with ECO_COPY=build/eco_bench10 gives a copy with release 1.0's
+# bench unchanged, for that bench's run on the new RTL and netlist
+ECO_COPY ?= build/eco
+ECO_TB_PATCH ?= $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch $(ECO_TB_PATCH)
+ECO_RUNS ?= $(if $(ECO_TB_PATCH),$(shell cat eco/bench_runs.txt 2>/dev/null))
 ECO_TOP_RTL := $(addprefix $(ECO_COPY)/,$(TOP_RTL))
 ECO_DESIGN := $(ECO_COPY)/designs/prc_top.json
 ECO_SYNTH := build/prc_top_eco/synth
@@ -155,7 +158,7 @@ check-views-eco: handoff-eco
 	    --sdc $(eco_handoff)/prc_top/prc_top_func.sdc --sdc-shift $(eco_handoff)/prc_top/prc_top_shift.sdc \
 	    --rtl $(ECO_COPY)/rtl/prc_top.v --measure-arrival --spef $(eco_handoff)/prc_top/prc_top.spef \
 	    --platform $(PLATFORM_DIR) --block-lef $(eco_handoff)/prc_slice/prc_slice.lef \
-	    --block-lib $(eco_handoff)/prc_slice/prc_slice_ss.lib
+	    --block-lib $(eco_handoff)/prc_slice/prc_slice_ss.lib --without-arcs "prc_top release 1.1"
 
 check-vt-eco:
 	python3 scripts/check_vt.py $(eco_layout)/prc_top.v --block $(eco_layout)/prc_top.v $(slice_layout)/prc_slice.v
@@ -211,3 +214,9 @@ views-eco: $(eco_views)
 	    echo "views-eco: the files above name a tool"; exit 1; fi
 	@ls -l $(eco_views_dir)/* | awk '{print "views: " $$5 " bytes " $$9}'
 
+
+# Sign-off of the patched top's constraints on its synthesized netlist
+.PHONY: early-eco
+early-eco: $(ECO_NETLIST)
+	signoff run signoff/prc_top_eco.toml -D revision=$(REVISION) --early $< \
+	    $(if $(wildcard $(SLICE_VIEWS)/prc_slice_tt.lib),,-D slice_lib_ss= -D slice_lib_tt= -D slice_lib_ff=)

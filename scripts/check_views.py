@@ -25,6 +25,11 @@ WITHOUT_ARCS = {
         (r"scan_(in|out)\[([0-9]|1[0-5])\]", "the slice chains' ends are gated with scan_en, which the functional SDC holds at 0"),
         (r"hburst\[\d\]|hprot\[\d\]|htrans\[0\]|hwdata\[([1-9]|[12]\d|3[01])\]", "the AHB-Lite slave never reads them"),
     ],
+    # Release 1.1 reads write data bits 5:0, for SEARCH_LIMIT
+    "prc_top release 1.1": [
+        (r"scan_(in|out)\[([0-9]|1[0-5])\]", "the slice chains' ends are gated with scan_en, which the functional SDC holds at 0"),
+        (r"hburst\[\d\]|hprot\[\d\]|htrans\[0\]|hwdata\[([6-9]|[12]\d|3[01])\]", "the AHB-Lite slave never reads them"),
+    ],
 }
 
 
@@ -1365,7 +1370,7 @@ def check_level(args):
                     report.item(False, "measured clock arrival", str(error))
             try:
                 check_latency(report, views["SS"], sdc, arrivals)
-                check_budgets(report, views["SS"], sdc, WITHOUT_ARCS.get(design, []), arrivals)
+                check_budgets(report, views["SS"], sdc, WITHOUT_ARCS.get(args.without_arcs or design, []), arrivals)
             except ViewError as error:
                 report.item(False, "budgets", f"not judged: {error}")
         elif netlist is None:
@@ -1491,6 +1496,7 @@ def main():
     level.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     level.add_argument("--block-lef", action="append", default=[])
     level.add_argument("--block-lib", action="append", default=[])
+    level.add_argument("--without-arcs", help="the list of ports without arcs to use, by name; default the design's")
 
     revisions = commands.add_parser("compare", help="pins of two revisions")
     revisions.add_argument("--design", required=True)
