@@ -8,7 +8,8 @@ and were fixed in the plan. Cases 13 to 17 came from the second round and are
 fixed in the specification and the interface description. Case 18 was found
 later, while the test of an access in the first cycle after each reset was
 written, and changed the interface. Cases 19 to 22 came from a reading of the
-signed-off design for the hand-off to chip integration. The last column
+signed-off design for the hand-off to chip integration. Cases 23 to 27 came
+from the review of the plan for release 1.1's search limit. The last column
 names the testbench run (``+test=NAME``), the protocol model or the layout run
 that covers the case.
 
@@ -193,3 +194,50 @@ that covers the case.
      - The abstract of a die that starts above 0 gets the die's size and an
        ``ORIGIN`` and ``FOREIGN`` offset of 0 -14.04.
      - ``make check-views``, ``make compare-pins``
+   * - 23
+     - Joins at the limit. Release 1.0 holds a search that would join an open
+       entry while no entry is free, so "a join needs no entry" and "at 32
+       the block is release 1.0" cannot both hold.
+     - medium
+     - A join waits at the limit exactly as at a full table, so at 32 the
+       block is release 1.0 cycle for cycle. Stated in the specification and
+       the interface.
+     - release 1.0's bench unchanged on the new RTL and on the ECO's
+       synthesized and routed netlists (every check passes but its read of
+       0x020, which release 1.1 maps); run ``limit`` (a join waiting at a
+       limit below 32, and joining above it)
+   * - 24
+     - Identifiers after lowering. Searches already opened and waiting in
+       the queue or the TCAM port's registers leave with identifiers at or
+       above a new, lower limit.
+     - medium
+     - The contract counts them: up to four may follow the write, and every
+       search opened after it has an identifier below the limit.
+     - run ``limit_traffic`` (lowering with ``tcam_req_ready`` held low)
+   * - 25
+     - The fabric clock is in the change. The slave carries one write-data
+       bit across the crossing, so the wider data needs new ``hclk``
+       flip-flops, and a chain must not mix clocks.
+     - medium
+     - The five new ``hclk`` flip-flops join chain 19, the eighteen new
+       ``clk`` flip-flops chain 16, each on a clock leaf of its own unit.
+     - scan shift simulation and scan check on the ECO's layouts
+       (``make scan-shift-eco check-floorplan-eco``), sign-off's
+       ``crossings``
+   * - 26
+     - Whole fan-in cones copied from a new synthesis would rebuild most of
+       the merge table's comparators in the spine's most crowded area.
+     - high
+     - The patch is cut at flip-flop and clock-gate pins of release 1.0: the
+       queue's full flag, its entry enables, the fill channel's enable and
+       the registers' D inputs. Only the new logic is added.
+     - sign-off's ``frozen`` figures (cells added, removed, moved, nets
+       rerouted) in the release run
+   * - 27
+     - The ECO must start from the frozen design's own database, not from a
+       copy kept in the repository or taken from history.
+     - high
+     - ``make`` rebuilds release 1.0 from unchanged RTL and scripts, applies
+       the patches in ``eco/`` to a copy and runs the ECO stages on the
+       rebuilt top, with a sign-off configuration of its own.
+     - the release run, from a clean clone

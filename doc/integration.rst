@@ -224,8 +224,11 @@ every search transferred after that update's acceptance from the changed
 table. After ``rst_n`` rises, it must deliver every answer it still owes within
 the 256 cycles in which the block discards answers. The identifiers
 ``tcam_req_id`` range from 0 to 31, and one is reused only after its answer has
-been transferred. The interface description (section TCAM search and return)
-gives the full rules.
+been transferred. In release 1.1 every search opened after a write to
+``SEARCH_LIMIT`` has taken effect carries an identifier below the limit, and
+up to four opened before it may follow with higher ones (see `Release 1.1`_).
+The interface description (section TCAM search and return) gives the full
+rules.
 
 Power
 -----
@@ -286,7 +289,39 @@ flip-flop, is written to ``scan_chains.txt`` in each level's layout folder.
    * - top chains 4c+k
      - twice the slice chain k
    * - top chains 16, 17, 18 and 19
-     - 2,767, 2,767, 2,768 and 52
+     - 2,767, 2,767, 2,768 and 52 (release 1.1: 2,785, 2,767, 2,768 and 57)
+
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``SEARCH_LIMIT`` at 0x020, which caps the
+number of searches open at the TCAM (interface description, sections
+AHB-Lite registers and TCAM search and return). It is built as an ECO on the
+routed top of release 1.0 in each revision. The slices are release 1.0's, and
+the top keeps its pins, pin order, outline, placement and clock tree, so its
+LEF and pin order equal release 1.0's and a chip floorplanned with release 1.0
+takes the new views without a change. ``make compare-pins-eco`` checks this.
+``make views-eco`` writes the small views into ``views/rev<revision>/prc_top_eco/``
+and ``make handoff-eco`` gathers every view of the patched top in
+``build/handoff/eco/rev<revision>/``.
+
+The register holds 32 after a core reset, which is release 1.0's behaviour.
+Where the TCAM is shared or has fewer search contexts, software writes the
+limit after the core reset and before the first lookup, then reads it back,
+because a value outside 1 to 32 is dropped with an OKAY response. A fabric
+reset keeps it. The limit may be changed under traffic. Up to four searches
+opened before the write can still be sent after it with identifiers at or
+above the new limit, so a TCAM context that is taken away must keep
+answering until those have been answered. A read of 0x020 tells the releases
+apart, because release 1.0 answers it with ERROR.
+
+The 23 new flip-flops join the existing chains next to their own units. The
+18 on ``clk`` follow ``u_registers.data`` and
+``u_merge_table.u_tcam_queue.full`` on chain 16, which grows to 2,785
+flip-flops, and the five on ``hclk`` follow ``u_ahb_slave.request_data`` on
+chain 19, which grows to 57. The other chains are unchanged. The order of
+each chain is written to ``scan_chains.txt`` in
+``build/prc_top_eco/layout/rev<revision>/``.
 
 Estimates
 ---------
