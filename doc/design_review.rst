@@ -204,7 +204,8 @@ that covers the case.
        the interface.
      - release 1.0's bench unchanged on the new RTL and on the ECO's
        synthesized and routed netlists (every check passes but its read of
-       0x020, which release 1.1 maps); run ``limit`` (a join waiting at a
+       0x020, which release 1.1 maps); the search-limit cases of run
+       ``registers`` (a join waiting at a
        limit below 32, and joining above it)
    * - 24
      - Identifiers after lowering. Searches already opened and waiting in
@@ -213,7 +214,8 @@ that covers the case.
      - medium
      - The contract counts them: up to four may follow the write, and every
        search opened after it has an identifier below the limit.
-     - run ``limit_traffic`` (lowering with ``tcam_req_ready`` held low)
+     - the search-limit cases of runs ``registers`` and ``reset_fabric``
+       (lowering with ``tcam_req_ready`` held low)
    * - 25
      - The fabric clock is in the change. The slave carries one write-data
        bit across the crossing, so the wider data needs new ``hclk``

@@ -1,1 +1,0 @@
-limit limit_traffic
