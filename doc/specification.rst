@@ -685,3 +685,8 @@ The RTL is frozen from commit ea9c17b, whose RTL was last changed in commit
 timed on it in both outline revisions. A later change to ``rtl/`` needs a
 reason from a sign-off or layout report, a review case or a failing test, and
 the commit that makes it names that reason.
+
+Release 1.1's search limit does not change ``rtl/``. It is a patch in
+``eco/``, which ``make`` applies to a copy of the RTL for the ECO on the
+routed top of release 1.0, so that ``make`` still rebuilds release 1.0
+exactly.
