@@ -172,14 +172,14 @@ ci:
 # Sign-off of both revisions: synthesis once, then each revision on its own
 # cores, both levels of release 1.0 rebuilt to GDS and the ECO of release 1.1
 # applied to that top, the sign-off command at each level (the slice first,
-# since the tops' levels check reads its report, then both tops side by side),
-# then the project's own checks of what the command doesn't measure, on both
-# tops. Every step runs,
+# since the tops' levels check reads its report), then the project's own
+# checks of what the command doesn't measure, on both tops. The two tops of a
+# revision run one after the other: four top runs at once, about 10 GB each
+# with their checks, ran out of memory. Every step runs,
 # and the target fails if any of them failed. The layout keeps four threads,
 # so that it repeats the recorded runs exactly. SIGNOFF_FLAGS can add --record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 6
-SIGNOFF_TOP_THREADS ?= 3
 SIGNOFF_LOGS := build/signoff-logs
 signoff_cpus_A := 0-6
 signoff_cpus_B := 7-13
@@ -219,13 +219,8 @@ signoff-revision:
 	$(MAKE) eco-gds eco-views
 	@status=0; \
 	taskset -c $(CPUS) signoff run signoff/prc_slice.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
-	taskset -c $(CPUS) signoff run signoff/prc_top.toml -j $(SIGNOFF_TOP_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/prc_top-$(REVISION).log 2>&1 & top_job=$$!; \
-	taskset -c $(CPUS) signoff run signoff/prc_top_eco.toml -j $(SIGNOFF_TOP_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/prc_top_eco-$(REVISION).log 2>&1 & eco_job=$$!; \
-	wait $$top_job || status=1; \
-	wait $$eco_job || status=1; \
-	cat $(SIGNOFF_LOGS)/prc_top-$(REVISION).log $(SIGNOFF_LOGS)/prc_top_eco-$(REVISION).log; \
+	taskset -c $(CPUS) signoff run signoff/prc_top.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
+	taskset -c $(CPUS) signoff run signoff/prc_top_eco.toml -j $(SIGNOFF_THREADS) -D revision=$(REVISION) $(SIGNOFF_FLAGS) || status=1; \
 	for target in check-floorplan-slice check-floorplan-top scan-shift-slice scan-shift-top flat-timing ir-split check-views \
 	        $(ECO_CHECKS); do \
 	    echo "signoff: make $$target"; \
