@@ -231,3 +231,23 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592
+   * - `16 <16-eco-search-limit.rst>`_
+     - 779a534
+     - ECO top A, ECO top B
+     - search-limit ECO on the routed release 1.0 top, flow figures
+     - +1.8, +16.4
+     - 0
+     - +5.6, +4.1 (guarded inputs)
+     - 0
+     - 0
+     - 
+   * - `17 <17-record-1.1.rst>`_
+     - a04dcbd
+     - slice A, slice B, top A, ECO top A, ECO top B
+     - ``make signoff`` from an empty build, ``--record``; PASS but top B (killed)
+     - +37.7, +25.5, +5.3, +8.3, +18.9
+     - 0
+     - +7.9, +8.5, +9.1, +9.5, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,525, 5,614

@@ -30,6 +30,20 @@ and `doc/release.rst` describes the release. The open items below are
 weaknesses of the checks and the estimates that the figures rest on. The RTL
 is frozen (see the specification).
 
+**Release 1.1 (search limit), an ECO on release 1.0's routed top: not yet
+released.** `SEARCH_LIMIT` at 0x020 caps the searches open at the TCAM
+(`doc/release_1_1.rst`). `make` rebuilds release 1.0 unchanged and applies
+the patches in `eco/` and the ECO stages in `flow/prc_top_eco/`. In run 17
+(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit a04dcbd,
+`runs/17-record-1.1.rst`) the ECO top ended in SIGNOFF PASS in both
+revisions (32 checks passed, setup +8.3 ps and +18.9 ps, 178 cells added,
+none moved or removed), as did both slices and release 1.0's top in revision
+A, and the project's own checks passed on the ECO tops. Release 1.0's top
+run of revision B was ended by the out-of-memory killer, so its IR split
+failed. The release run of both releases with sign-off's release bars has
+not been run. CI (`.ci/run`) passed on a clean clone of commit 88a7b07 in
+3,440 s.
+
 ## Targets and results
 
 Every figure is from the release run, run 15 (`runs/15-release.rst`), on
@@ -107,9 +121,17 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   `lock` check was not applicable there; `signoff lock` on the same
   `signoff/` folder passed after the run (run 15).
 - The bench's twelve runs take about 40 s in sign-off.
-- A further bench revision that catches two more of the top's control
-  mutants (18 of 20) is measured but not committed: its gate-level
-  simulation has not been run (`runs/15-release.rst`, Not landed).
+- The bench revision with late lookups in every waiting slot and stalled
+  response ports in every slice has landed after its gate-level simulation
+  passed on release 1.0's netlists of both levels and revisions; release
+  1.0's top of revision B has not had a whole sign-off run with it (run 17).
+- Release 1.1: release 1.0's bench, unchanged, fails on the new RTL and
+  netlists at exactly one check, its read of 0x020 as unmapped
+  (`runs/16-eco-search-limit.rst`); the bench of release 1.1 replaces that
+  read. Flat timing of the ECO top in revision A is +0.8 ps, because the
+  output budgets' reference register moved (run 17). The search-limit
+  cases check the new limit's effect at the write's completion, not at the
+  specification's cycle S + 3.
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
@@ -134,7 +156,8 @@ protocol models and the design review).
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs and pin order of both levels, in `build/handoff/` |
 | `make views` | the small views (LEF, Liberty, pin order, SDCs) of both levels into `views/`, which the repository keeps |
 | `make check-views`, `make compare-pins` | the views read back as an integrator reads them, and revision B's pins against revision A's |
-| `make signoff` | both revisions side by side: both levels rebuilt to GDS, the sign-off command at each level, then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
+| `make signoff` | both revisions side by side: both levels rebuilt to GDS and the release 1.1 ECO applied, the sign-off command at each level and at the ECO top, then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
+| `make eco-gds eco-views`, `make handoff-eco`, `make compare-pins-eco` | the release 1.1 ECO top, its views, and its pins against release 1.0's |
 | `make top-units`, `make spine-congestion`, `make picture-slice picture-top` | the top's size by unit, the spine's global-route usage, the layout pictures |
 | `make flat-timing`, `make scan-shift-slice scan-shift-top`, `make ir-split` | the project's own checks of what sign-off doesn't measure |
 | `make REVISION=B ...` | the same for outline revision B (targets of one revision) |
