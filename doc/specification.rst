@@ -385,6 +385,35 @@ cycle later still, which matches the open flags of release 1.0:
      - *t* + 1: a search waiting at the limit acts in this cycle, as a
        search waiting on a full table does in release 1.0
 
+At the ports, with the edges counted as in the cycle tables of the section
+Route-update engine (``tcam_req_ready`` high and no update offered), a
+search that waits at the limit or on a full table follows the answer that
+frees an entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Search that waited at the limit
+   * - *r*
+     - the TCAM port takes the answer
+   * - *r* + 3
+     - the answer's fill is on the channel to the slices, and its entry is
+       free and counted out
+   * - *r* + 4
+     - the merge table opens an entry for the waiting search
+   * - *r* + 5
+     - ``tcam_req_valid``
+
+Cycle *S* lies inside the crossing and can't be seen at the ports. There,
+a write is in force when it completes: the acknowledge of *S* + 2 takes at
+least two ``hclk`` cycles (5 ns at the fabric clock's 400 MHz) to complete
+the write, and the limit acts at *S* + 3, one core cycle (0.8 ns) later.
+So a search that a raise lets go is valid before the write completes, and a
+search opened after a lowering completes has an identifier below the new
+limit.
+
 A core reset clears the count and ``at_limit`` and returns the limit to 32. A
 fabric reset alone leaves all three.
 

@@ -130,8 +130,10 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   (`runs/16-eco-search-limit.rst`); the bench of release 1.1 replaces that
   read. Flat timing of the ECO top in revision A is +0.8 ps, because the
   output budgets' reference register moved (run 17). The search-limit
-  cases check the new limit's effect at the write's completion, not at the
-  specification's cycle S + 3.
+  cases check at the ports the cycle of a search that a freed entry lets
+  go, and that a write is in force by its completion (a raise's first
+  released search is valid before it); the write's own cycle S + 3 lies
+  inside the crossing and is not checked.
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
