@@ -234,7 +234,7 @@ that covers the case.
        queue's full flag, its entry enables, the fill channel's enable and
        the registers' D inputs. Only the new logic is added.
      - sign-off's ``frozen`` figures (cells added, removed, moved, nets
-       rerouted) in the release run
+       rerouted) in release 1.1's release run (run 18)
    * - 27
      - The ECO must start from the frozen design's own database, not from a
        copy kept in the repository or taken from history.
@@ -242,4 +242,4 @@ that covers the case.
      - ``make`` rebuilds release 1.0 from unchanged RTL and scripts, applies
        the patches in ``eco/`` to a copy and runs the ECO stages on the
        rebuilt top, with a sign-off configuration of its own.
-     - the release run, from a clean clone
+     - release 1.1's release run from a clean clone (run 18)

@@ -251,3 +251,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,525, 5,614
+   * - `18 <18-release-1.1.rst>`_
+     - a34da91
+     - slice A, slice B, top A, top B, ECO top A, ECO top B
+     - ``make signoff`` from an empty build, ``--release``, PASS
+     - +37.7, +25.5, +5.3, +21.1, +8.3, +18.9
+     - 0
+     - +7.9, +8.5, +9.1, +8.0, +9.5, +8.0
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592, 5,525, 5,614

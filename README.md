@@ -15,43 +15,50 @@ run 14's layout, whose DEF the release run rebuilt with the same content):
 eight slices about the spine, lookup pins on the north and south edges,
 search, update, AHB-Lite, clock, reset and scan pins on the west edge.*
 
-**Release 1.0, tag `v1.0`: signed off.** `make signoff
+**Release 1.0, commit 7ae266a: signed off.** `make signoff
 SIGNOFF_FLAGS=--release`, on a fresh clone of commit 7ae266a with an empty
 build folder, rebuilt both levels in both revisions and ended in SIGNOFF
 PASS at all four configurations with sign-off's release bars, and the
 project's own checks (flat timing, scan shift simulation, IR split,
 floorplan, scan and Vt checks, view read-back and pin comparison) passed in
-both revisions, in 6,523 s (run 15, `runs/15-release.rst`). The tagged
-commit differs from 7ae266a in documents only (`runs/`, this README and the
-release note); its design, constraints, flow, bench, sign-off configuration
-and views are the ones signed off. `signoff/pending` is empty. The
-hand-off views are built and checked, the small ones are kept in `views/`,
-and `doc/release.rst` describes the release. The open items below are
+both revisions, in 6,523 s (run 15, `runs/15-release.rst`). Commit
+983e27b, which records that run, differs from 7ae266a in documents only
+(`runs/`, this README and the release note); a working copy may carry the
+tag `v1.0` on it, which a clone does not hold. Run 18 below signed release
+1.0 off again, with the later bench revision and the lock compared.
+`signoff/pending` is empty. The hand-off views are built and checked, the
+small ones are kept in `views/`, and `doc/release.rst` describes the
+release. The open items below are
 weaknesses of the checks and the estimates that the figures rest on. The RTL
 is frozen (see the specification).
 
-**Release 1.1 (search limit), an ECO on release 1.0's routed top: not yet
-released.** `SEARCH_LIMIT` at 0x020 caps the searches open at the TCAM
-(`doc/release_1_1.rst`). `make` rebuilds release 1.0 unchanged and applies
-the patches in `eco/` and the ECO stages in `flow/prc_top_eco/`. In run 17
-(`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit a04dcbd,
-`runs/17-record-1.1.rst`) the ECO top ended in SIGNOFF PASS in both
-revisions (32 checks passed, setup +8.3 ps and +18.9 ps, 178 cells added,
-none moved or removed), as did both slices and release 1.0's top in revision
-A, and the project's own checks passed on the ECO tops. Release 1.0's top
-run of revision B was ended by the out-of-memory killer, so its IR split
-failed. The release run of both releases with sign-off's release bars has
-not been run. CI (`.ci/run`) passed on a clean clone of commit 88a7b07 in
-3,440 s.
+**Release 1.1 (search limit), an ECO on release 1.0's routed top, commit
+a34da91: signed off.** `SEARCH_LIMIT` at 0x020 caps the searches open at the
+TCAM (`doc/release_1_1.rst`). `make` rebuilds release 1.0 unchanged and
+applies the patches in `eco/` and the ECO stages in `flow/prc_top_eco/`.
+`make signoff SIGNOFF_FLAGS=--release`, on a fresh clone of commit a34da91
+beside the locked limits with an empty build folder, rebuilt release 1.0,
+applied the ECO and ended in SIGNOFF PASS with sign-off's release bars at
+both slices, both release 1.0 tops and both ECO tops, with the `lock` check
+compared at each; the project's own checks (floorplan and scan checks, scan
+shift simulation, flat timing, IR split, view read-back, Vt shares and pin
+comparison) passed on both releases' layouts, in 9,339 s (run 18,
+`runs/18-release-1.1.rst`). The ECO top: setup +8.3 ps and +18.9 ps, hold
++9.5 ps and +8.0 ps, 339.0 mW and 339.4 mW (revisions A and B), 178 cells
+added, none removed or moved, one resized in revision B, 278 and 285 nets
+rerouted; its LEF and pin order equal release 1.0's. Run 18 gives both
+releases' figures side by side. CI (`.ci/run`) passed on a clean clone of
+commit a34da91 in 3,326 s; the commits after it change documents only.
 
 ## Targets and results
 
-Every figure is from the release run, run 15 (`runs/15-release.rst`), on
-the layouts that commit 7ae266a builds. They equal those of run 14
-(`runs/14-closure.rst`, commit 61080df), which built the same layouts with
-`--record`, except the slice's mutant count (27 of 30 in run 15, 28 in run
-14; see Open items). `runs/table.rst` lists every run. Sign-off runs
-are `signoff run signoff/NAME.toml -D revision=A|B`.
+Every figure is release 1.0's, from its release run, run 15
+(`runs/15-release.rst`), on the layouts that commit 7ae266a builds. They
+equal those of run 14 (`runs/14-closure.rst`, commit 61080df), which built
+the same layouts with `--record`, and of run 18, except the slice's mutant
+count (27 of 30 in run 15, 28 in runs 14 and 18; see Open items). Release
+1.1's figures are in run 18's record. `runs/table.rst` lists every run.
+Sign-off runs are `signoff run signoff/NAME.toml -D revision=A|B`.
 
 | Target | Limit | Revision A | Revision B | Source |
 |---|---|---|---|---|
@@ -117,14 +124,14 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 - In revision B the mean clock arrival at the top's registers lies 11.8 ps
   before the middle of the insertion that its timing view publishes; the
   integration notes give the mean that the port budgets count from.
-- The release run's clone had no locked limits beside it, so sign-off's
-  `lock` check was not applicable there; `signoff lock` on the same
-  `signoff/` folder passed after the run (run 15).
+- Release 1.0's release run (run 15) had no locked limits beside its
+  clone, so its `lock` check was not applicable; run 18 compared the lock
+  at all six configurations and passed.
 - The bench's twelve runs take about 40 s in sign-off.
 - The bench revision with late lookups in every waiting slot and stalled
   response ports in every slice has landed after its gate-level simulation
-  passed on release 1.0's netlists of both levels and revisions; release
-  1.0's top of revision B has not had a whole sign-off run with it (run 17).
+  passed on release 1.0's netlists of both levels and revisions; every
+  configuration passed sign-off with it in run 18.
 - Release 1.1: release 1.0's bench, unchanged, fails on the new RTL and
   netlists at exactly one check, its read of 0x020 as unmapped
   (`runs/16-eco-search-limit.rst`); the bench of release 1.1 replaces that
@@ -133,7 +140,10 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   cases check at the ports the cycle of a search that a freed entry lets
   go, and that a write is in force by its completion (a raise's first
   released search is valid before it); the write's own cycle S + 3 lies
-  inside the crossing and is not checked.
+  inside the crossing and is not checked. No mutant of sign-off's draw lies
+  in the search-limit logic (the draw at the ECO top equals release 1.0's),
+  so the mutant bar says nothing about the new logic; the planted faults
+  and the bench's cases are what test it (run 18).
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
