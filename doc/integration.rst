@@ -202,7 +202,9 @@ Resets
 ------
 
 Both resets are active low, and both clocks must run while they are asserted.
-``rst_n`` may change at any time. The block synchronizes it in each clock
+``rst_n`` may fall and rise at any time, and must stay low for at least two
+``clk`` cycles, because a shorter pulse can fall between two edges and never
+be sampled. The block synchronizes it in each clock
 domain, for assertion as well as release, so it takes effect two or three
 cycles of that clock after the pin changes. After its release every slice
 sweeps its 256 sets for 256 ``clk`` cycles, and the first lookup or search can

@@ -166,8 +166,9 @@ Timing and order:
   during the sweep after reset.
 
 Throughput is therefore 20 lookups in 21 cycles for each slice (1.19 G/s at
-1.25 GHz) while responses are taken and misses stay within the miss table
-(16 outstanding searches and 32 waiting requests a slice).
+1.25 GHz) while responses are taken and at least six miss entries and six
+waiting slots are free (up to ``MISS_ENTRIES`` - 6 outstanding searches, 10 of
+16, and 26 waiting requests).
 
 TCAM search and return
 ----------------------
@@ -227,8 +228,8 @@ from the accepting cycle until the acknowledgement has been transferred.
 ``upd_ack_valid`` rises at most 10 cycles after the update was accepted, counted
 from the accepting edge to the edge at which it is first valid, while every
 lookup response port is ready. From that edge on, no slice presents a hit whose
-result the update changed. Lookups accepted after the acknowledgement never get
-a result that the update changed, whether they hit or miss. Answers to lookups
+result the update changed. Lookups accepted after that edge never get a result
+that the update changed, whether they hit or miss. Answers to lookups
 accepted before it may still carry the old result, if they were waiting for a
 search that the TCAM received before the update.
 
@@ -270,7 +271,7 @@ transfers get a zero-wait OKAY.
      - ``STATUS``
      - RO
      - bits 3:0 current epoch; bit 4 a sweep is running; bit 5 an update is
-       accepted and not yet acknowledged
+       pending, from its acceptance until its acknowledgement is transferred
    * - 0x00C
      - ``COUNTER_CLEAR``
      - WO
@@ -290,7 +291,8 @@ transfers get a zero-wait OKAY.
    * - 0x01C
      - ``BUMPS``
      - RO
-     - updates shorter than the index (epoch changes)
+     - updates shorter than the index (epoch changes), counted as the update
+       is applied, before its acknowledgement
    * - 0x020
      - ``SEARCH_LIMIT``
      - RW
@@ -336,9 +338,10 @@ Resets
 ------
 
 Both resets are active low, and the clocks must run during reset. The core
-reset ``rst_n`` is asynchronous. The block synchronizes it in each clock, both
-as it falls and as it rises, so it takes effect two to three cycles of that
-clock after the pin changes. The fabric reset ``hresetn`` is the AHB-Lite
+reset ``rst_n`` is asynchronous and must stay low for at least two ``clk``
+cycles. The block synchronizes it, both as it falls and as it rises, so the
+core logic takes it two to three ``clk`` cycles after the pin changes. The AHB
+slave's copy in ``hclk`` follows later, as given below. The fabric reset ``hresetn`` is the AHB-Lite
 bus's own, released synchronously to ``hclk``, and takes effect at the first
 rising edge of ``hclk`` that samples it.
 
@@ -356,10 +359,16 @@ A core reset (``rst_n`` low) on its own:
   effect is lost with them;
 * leaves the AHB slave running. Accesses to core-domain registers get ERROR
   while the slave's own synchronized copy of the core reset is asserted. That
-  copy is released within 64 cycles of ``clk`` after ``rst_n`` rises, so an
-  access started later than that, and in particular one started after the
-  sweep below, is served normally. An access started earlier may get ERROR or
-  OKAY.
+  copy is the core registers' ready level carried into ``hclk``, so it is
+  asserted at most five ``clk`` cycles and then three ``hclk`` cycles after
+  ``rst_n`` falls, and released within 64 cycles of ``clk`` after ``rst_n``
+  rises. An access started later than that, and in particular one started
+  after the sweep below, is served normally. An access started earlier may
+  get ERROR or OKAY. An access that is waiting for the core when ``rst_n``
+  falls ends with ERROR, unless the core registers answered it before their
+  reset took effect. It then ends OKAY by the time the copy is asserted, a
+  read with the value from before the reset, and a write made before the
+  reset restored the reset values.
 
 After the core reset ends, every slice writes all 256 sets invalid. For those
 256 cycles ``tcam_rsp_ready`` is 1 and every answer transferred is discarded,
@@ -441,7 +450,11 @@ must accept both.
        service once it is released (at most 64 ``clk`` cycles after
        ``rst_n`` rises). In between, either is allowed.
    * - Core reset while a core-domain register access is waiting
-     - The access ends with ERROR.
+     - The access ends with ERROR, unless the core registers answered it
+       before their reset took effect. It then ends OKAY, at most five
+       ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` falls (a read
+       with the value from before the reset, a write made before the reset
+       restored the reset values).
    * - Write that lowers ``SEARCH_LIMIT`` below the number of open searches,
        with ``tcam_req_ready`` high or low
      - Open searches are answered as before, including up to four opened and

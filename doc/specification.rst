@@ -245,8 +245,10 @@ waiting slot, and clears the mark and every remaining late flag.
 Size of the miss table
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``MISS_ENTRIES`` sets how many searches a slice can have outstanding, not its
-lookup rate, and it moves the slice's size more than any other parameter. Each
+``MISS_ENTRIES`` sets how many searches a slice can have outstanding. The
+slice keeps its full lookup rate while at least six entries and six waiting
+slots are free (up to ``MISS_ENTRIES`` - 6 outstanding searches), and the
+parameter moves the slice's size more than any other. Each
 entry brings two waiting slots and costs about 780 cells in synthesis, about
 900 once placed. Trial syntheses of the slice (commit 355833a) gave:
 
@@ -289,6 +291,151 @@ so an entry with answers to send asks for slots until it has sent them. This
 bounds the hit latency at five cycles with the port ready, and still lets every
 answer out. Hits that meet a stalled port wait in a response queue, and
 ``lkp_req_ready`` falls before the queue could overflow.
+
+Ports to the top
+~~~~~~~~~~~~~~~~
+
+A slice's lookup ports (``lkp_*``) are the block's lookup ports of the same
+slice number, and its clock, reset and scan ports are covered in Clocks,
+resets and modes. The other ports connect the slice to the top. Directions are
+seen from the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``srch_valid``
+     - output
+     - 1
+     - a search, high for one cycle
+   * - ``srch_key``
+     - output
+     - 77
+     - key of a lookup waiting on the miss entry, in the layout of the lookup
+       key (for IPv4 the destination bits after the first 32 are 0)
+   * - ``srch_repeat``
+     - output
+     - 1
+     - the entry has searched its index prefix before, so the top does not
+       merge the search
+   * - ``srch_credit``
+     - input
+     - 1
+     - one search credit returned
+   * - ``fu_valid``
+     - input
+     - 1
+     - a message on the fill and update channel, high for one cycle
+   * - ``fu_kind``
+     - input
+     - 2
+     - kind of message
+   * - ``fu_key``
+     - input
+     - 77
+     - searched key of a fill, or key of the route of an update
+   * - ``fu_length``
+     - input
+     - 7
+     - range length of a fill, or length of the route of an epoch change
+   * - ``fu_result``
+     - input
+     - 32
+     - result of a fill
+   * - ``fu_noinstall``
+     - input
+     - 1
+     - the fill's merge entry was marked, so the fill is not installed
+   * - ``fu_epoch``
+     - input
+     - 4
+     - new epoch of an epoch change
+   * - ``fu_credit``
+     - output
+     - 1
+     - one fill credit returned
+   * - ``upd_done``
+     - output
+     - 1
+     - a set clear or an epoch change is done
+   * - ``sweep_done``
+     - output
+     - 1
+     - a sweep has written every set invalid
+   * - ``sweep_epoch``
+     - output
+     - 4
+     - epoch with which the current or last sweep began
+   * - ``cnt_hit``
+     - output
+     - 1
+     - a hit response has left the lookup response port
+   * - ``cnt_miss``
+     - output
+     - 1
+     - a miss response has left the lookup response port
+
+A search is ``srch_valid`` high for one cycle, with ``srch_key`` and
+``srch_repeat`` in the same cycle, and searches can follow in consecutive
+cycles. The slice holds the search credits, four after a core reset. It
+spends one on each search and sends no search without one. The top's column
+stage keeps a queue for each slice that is as deep as that, and pulses
+``srch_credit`` for one cycle when a search leaves the queue, which returns
+one credit.
+
+The fill and update channel has no ready. A message is ``fu_valid`` high for
+one cycle, and the slice takes one in every cycle in which it is high. Fills
+wait for their write slots in the slice's write queue, which holds four. The
+top holds the fill credits, a count for each slice that starts at the queue's
+depth after a core reset, and sends a fill only when every slice that the fill
+goes to holds a credit. ``fu_credit`` is high for one cycle after a fill has
+left the write queue, written or dropped, and returns one credit. Set clears
+and epoch changes take no credit, because they never enter the queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fu_kind``
+     - Message
+     - Fields used
+   * - 0
+     - fill
+     - ``fu_key``, ``fu_length``, ``fu_result`` and ``fu_noinstall``
+   * - 1
+     - set clear
+     - ``fu_key``, whose index prefix gives the set (by its hash) and the
+       miss entry to mark
+   * - 2
+     - epoch change
+     - ``fu_epoch``, the new epoch, and ``fu_key`` and ``fu_length``, the
+       route whose overlapping miss entries are marked
+   * - 3
+     - not used
+     - none (the slice ignores the message, and returns no credit and no
+       ``upd_done``)
+
+The slice ignores the fields that a kind does not use, ``fu_epoch`` of a fill
+among them. A fill with ``fu_noinstall`` set also marks its miss entry, and is
+then handled as the answer of a marked entry (see Miss table).
+
+``upd_done`` is high for one cycle for each set clear and each epoch change,
+at the time given in Route-update engine. ``sweep_done`` is high for one cycle,
+the cycle after a sweep has written its last set (set 255). A sweep starts
+when the slice leaves reset and with each epoch change. An epoch change that
+arrives during a sweep starts it again from set 0, so only the newer sweep
+reports. ``sweep_epoch`` holds the epoch with which the current or last sweep
+began (0 after reset), and the top counts a ``sweep_done`` only when
+``sweep_epoch`` equals its own epoch. An idle slice sweeps a set each cycle, so
+``sweep_done`` comes 257 cycles after an epoch change, and 256 cycles after
+the first cycle out of reset.
+
+``cnt_hit`` is high for one cycle, the cycle after a response with
+``lkp_rsp_hit`` set has been taken at the lookup response port, and
+``cnt_miss`` is high the cycle after one with ``lkp_rsp_hit`` clear. A lookup
+that missed is therefore counted once, when its answer leaves the slice.
 
 Top
 ---
@@ -513,14 +660,15 @@ them into misses. The slice pulses ``upd_done`` the cycle after the last
 counted hit has been taken, or the cycle after the update if none is counted,
 and the engine acknowledges once every slice has pulsed.
 
-The acknowledgement path, counted from the cycle the update is accepted at the
-west pins (cycle 0), is: the input register drives the centre in cycle 1,
-where the merge entries are marked and the message enters the channel; the
-column registers hold it in cycle 2; it reaches the slices in cycle 3; a slice
-with nothing counted pulses ``upd_done`` in cycle 4; the column status
-register holds it in cycle 5; and ``upd_ack_valid`` is high at the west pin
-in cycle 6. Each cycle that a slice waits for a counted hit to leave adds one.
-The limit of 10 leaves four cycles for those hits, and with every response
+The acknowledgement path is counted in edges from the edge *u* at which the
+west pins accept the update. The input register takes the update at *u* and
+drives the centre, where the merge entries are marked and the message enters
+the channel at *u* + 1. The slices take it at *u* + 2, a slice with nothing
+counted raises ``upd_done`` at *u* + 3, and the column status register takes
+the pulse at *u* + 4. ``upd_ack_valid`` is first valid at the west pin at edge
+*u* + 5, 5 cycles after the accepting edge. Each cycle that a slice waits for
+a counted hit to leave adds one.
+The limit of 10 leaves five cycles for those hits, and with every response
 port ready they leave within two.
 
 Two marks decide whether an answer is installed: the merge entry's, sent with
