@@ -144,6 +144,7 @@ include flow/flow.mk
 include flow/scan_shift.mk
 include flow/checks.mk
 include flow/eco.mk
+include tests/slave_reset/slave_reset.mk
 
 # Continuous integration, the README's test command: the locked limits, the
 # design files and the bench with its coverage and mutants at both levels, the slice's flow
@@ -151,8 +152,9 @@ include flow/eco.mk
 # the RTL, the early sign-off of each level, the floorplan, scan and Vt
 # checks of the placed slice, and the IR split, view and pin checks on their
 # own cases; then for release 1.1 the same function checks on the patched
-# copy, the patched top's synthesis proved equal to its RTL, and its early
-# sign-off. Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
+# copy, the patched top's synthesis proved equal to its RTL, its early
+# sign-off, and the AHB slave's own testbench under a fabric reset at each edge.
+# Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
 CI_OUT := build/ci
 ci:
 	rm -rf $(CI_OUT)
@@ -166,6 +168,7 @@ ci:
 	$(MAKE) eco-copy
 	signoff run signoff/prc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prc_top_eco
 	$(MAKE) equiv-eco early-eco
+	$(MAKE) bench-slave-reset
 
 .PHONY: ci
 

@@ -1,7 +1,21 @@
 diff -ru a/rtl/prc_ahb_slave.v b/rtl/prc_ahb_slave.v
 --- a/rtl/prc_ahb_slave.v
 +++ b/rtl/prc_ahb_slave.v
-@@ -26,7 +26,7 @@
+@@ -3,8 +3,11 @@
+ // until the acknowledge returns. Unmapped or misaligned addresses, sizes other
+ // than 32 bits, and core registers while the core is held in reset get a
+ // two-cycle ERROR response. hresetn is the bus's own reset, which AHB-Lite
+-// releases synchronously to hclk, so it is taken as a synchronous reset and the
+-// first transfer after it is served.
++// asserts at any time and releases synchronously to hclk. The state machine
++// takes it as a synchronous reset, so the first transfer after the release is
++// served. The request fields that the core takes with the request are loaded
++// whatever hresetn is, so an assertion at the edge where the request rises
++// passes the core either no access or the whole access.
+ module prc_ahb_slave (
+     input  wire        hclk,
+     input  wire        hresetn,
+@@ -26,7 +29,7 @@
      output reg         request,
      output reg  [4:0]  request_index,
      output reg         request_write,
@@ -10,7 +24,7 @@ diff -ru a/rtl/prc_ahb_slave.v b/rtl/prc_ahb_slave.v
      input  wire        acknowledge,
      input  wire [31:0] core_read_data
  );
-@@ -64,10 +64,10 @@
+@@ -64,10 +67,10 @@
          .q   (acknowledge_sync)
      );
  
@@ -23,8 +37,17 @@ diff -ru a/rtl/prc_ahb_slave.v b/rtl/prc_ahb_slave.v
      assign legal = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
  
      // A new request waits for the acknowledge to fall and for two cycles with the
-@@ -145,7 +145,7 @@
-         if (hresetn && state == STATE_WAIT && core_up && crossing_idle) begin
+@@ -140,12 +143,14 @@
+         end
+     end
+ 
+-    // Request held stable from its rising edge until the acknowledge
++    // Request held stable from its rising edge until the acknowledge. The load
++    // does not depend on hresetn: the request rises at the same edge, and only
++    // its own flip-flop may see an assertion there.
+     always @(posedge hclk) begin
+-        if (hresetn && state == STATE_WAIT && core_up && crossing_idle) begin
++        if (state == STATE_WAIT && core_up && crossing_idle) begin
              request_index <= data_index;
              request_write <= data_write;
 -            request_data <= hwdata[0];
