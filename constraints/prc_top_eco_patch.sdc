@@ -1,4 +1,4 @@
-# Patch logic of the search-limit ECO, synthesized alone. Inputs taken at
+# Patch logic of the ECO, synthesized alone. Inputs taken at
 # flip-flop outputs arrive early. Inputs taken at a register's D pin or a clock
 # gate's enable arrive late in the cycle, and the outputs that replace them
 # must follow quickly, so their logic is built for delay.
@@ -18,7 +18,7 @@ foreach {clock period} {clk 600 hclk 2500} {
     # The merge table's open and release events end its longest paths
     set_input_delay 420 -clock $clock [get_ports -quiet -filter "direction == input" {entry*_push channel_load}]
     set_output_delay 60 -clock $clock [get_ports -quiet -filter "direction == output" \
-        {full_next_limited read_data_next_with_limit* state*_next_mapped error_next_mapped}]
+        {full_next_limited read_data_next_with_limit* state*_next_mapped error_next_mapped request_*_next*}]
     set_output_delay 300 -clock $clock [get_ports -quiet -filter "direction == output" \
         {queue_ready search_limit* request_data*}]
 }

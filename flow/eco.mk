@@ -17,8 +17,18 @@ ECO_NETLIST := $(ECO_SYNTH)/prc_top.v
 eco_layout := build/prc_top_eco/layout/rev$(REVISION)
 top_start := build/prc_top/layout/rev$(REVISION)
 
+# Constraints of the patched top: each mode's, with the fabric reset's
+# assertion taken as asynchronous
+ECO_SDC := build/prc_top_eco/prc_top_func.sdc
+ECO_SHIFT_SDC := build/prc_top_eco/prc_top_shift.sdc
+
+$(ECO_SDC) $(ECO_SHIFT_SDC): build/prc_top_eco/prc_top_%.sdc: constraints/prc_top_%.sdc constraints/prc_top_fabric_reset.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
 # Patched copy of rtl/ and tb/, and its design file
-ECO_COPY_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv) designs/prc_top.json scripts/eco_design.py
+ECO_COPY_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv) designs/prc_top.json scripts/eco_design.py \
+    constraints/prc_top_fabric_reset.sdc
 $(call content_stamp,$(ECO_COPY)/inputs.sha,$(ECO_COPY_INPUTS),$(ECO_RUNS))
 
 $(ECO_COPY)/copy.done: $(ECO_COPY)/inputs.sha | $(ECO_COPY_INPUTS)
@@ -27,7 +37,7 @@ $(ECO_COPY)/copy.done: $(ECO_COPY)/inputs.sha | $(ECO_COPY_INPUTS)
 	cp -r rtl tb $(ECO_COPY)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_COPY) < $$patch || exit 1; done
 	python3 scripts/eco_design.py designs/prc_top.json --copy $(ECO_COPY) \
-	    $(foreach run,$(ECO_RUNS),--run '+test=$(run) +seed=1') -o $(ECO_DESIGN)
+	    $(foreach run,$(ECO_RUNS),--run '+test=$(run) +seed=1') --sdc constraints/prc_top_fabric_reset.sdc -o $(ECO_DESIGN)
 	touch $@
 
 $(ECO_TOP_RTL) $(ECO_DESIGN): $(ECO_COPY)/copy.done
@@ -36,12 +46,12 @@ $(ECO_TOP_RTL) $(ECO_DESIGN): $(ECO_COPY)/copy.done
 eco-copy: $(ECO_COPY)/copy.done
 
 # Synthesis of the patched top, with the settings of release 1.0's
-ECO_SYNTH_INPUTS := $(ECO_COPY)/copy.done constraints/prc_top_func.sdc tools/synth.tcl tools/tools.mk
+ECO_SYNTH_INPUTS := $(ECO_COPY)/copy.done constraints/prc_top_func.sdc constraints/prc_top_fabric_reset.sdc tools/synth.tcl tools/tools.mk
 $(call content_stamp,$(ECO_SYNTH)/inputs.sha,$(ECO_SYNTH_INPUTS) $(ECO_PATCHES),$(SLOW_LIBS) $(TOOL_VERSIONS))
 
-$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha $(ECO_COPY)/copy.done
-	$(call synthesize,prc_top,$(ECO_SYNTH),$(ECO_TOP_RTL),constraints/prc_top_func.sdc,prc_slice,)
-	cp constraints/prc_top_func.sdc $(ECO_SYNTH)/prc_top.sdc
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha $(ECO_COPY)/copy.done $(ECO_SDC)
+	$(call synthesize,prc_top,$(ECO_SYNTH),$(ECO_TOP_RTL),$(ECO_SDC),prc_slice,)
+	cp $(ECO_SDC) $(ECO_SYNTH)/prc_top.sdc
 	cat $(ECO_SYNTH)/summary.txt
 
 synth-eco: $(ECO_NETLIST)
@@ -73,7 +83,7 @@ define eco_stage
 @start=$$(date +%s); \
 CORNER=SS FLOW_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_HOOKS=$(CURDIR)/$(PNR_HOOKS) SDC_ACCEPTED="$(PNR_SDC_ACCEPTED)" \
 REVISION=$(REVISION) THREADS=$(LAYOUT_THREADS) BUILD_DIR=$(CURDIR)/$(eco_layout) \
-NETLIST=$(CURDIR)/$(ECO_NETLIST) SDC_FILE=$(CURDIR)/constraints/prc_top_func.sdc SLICE_LAYOUT=$(CURDIR)/$(slice_layout) \
+NETLIST=$(CURDIR)/$(ECO_NETLIST) SDC_FILE=$(CURDIR)/$(ECO_SDC) SLICE_LAYOUT=$(CURDIR)/$(slice_layout) \
 START_LAYOUT=$(CURDIR)/$(top_start) PATCH_DIR=$(CURDIR)/$(ECO_PATCH_DIR) \
 taskset -c $(LAYOUT_CPUS) $(PNR) -exit flow/prc_top_eco/$1.tcl > $(eco_layout)/$1.log 2>&1 \
     || { tail -40 $(eco_layout)/$1.log; exit 1; }; \
@@ -82,7 +92,7 @@ endef
 
 eco_scripts := flow/prc_top_eco/setup.tcl flow/prc_top/setup.tcl flow/common/stage.tcl flow/common/platform.tcl
 
-$(eco_layout)/7_2_route.odb: $(top_start)/6_final.odb $(eco_patch_done) flow/prc_top_eco/patch.tcl $(eco_scripts)
+$(eco_layout)/7_2_route.odb: $(top_start)/6_final.odb $(eco_patch_done) $(ECO_SDC) flow/prc_top_eco/patch.tcl $(eco_scripts)
 	$(call eco_stage,patch)
 
 .PHONY: eco-place
@@ -101,14 +111,14 @@ $(eco_layout)/prc_top.gds: $(eco_layout)/6_final.odb $(slice_layout)/prc_slice.g
 # view script
 eco_views := $(eco_layout)/prc_top.lef $(eco_layout)/prc_top_pins.txt $(foreach view,ss tt ff,$(eco_layout)/prc_top_$(view).lib)
 $(eco_views): export ABSTRACT_STAGE := 6_final
-$(eco_layout)/prc_top.lef $(eco_layout)/prc_top_pins.txt $(eco_layout)/prc_top_ss.lib &: $(eco_layout)/6_final.odb $(top_abstract_scripts)
-	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC))
+$(eco_layout)/prc_top.lef $(eco_layout)/prc_top_pins.txt $(eco_layout)/prc_top_ss.lib &: $(eco_layout)/6_final.odb $(ECO_SDC) $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(ECO_SDC))
 
-$(eco_layout)/prc_top_tt.lib: $(eco_layout)/6_final.odb $(top_abstract_scripts)
-	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC),TT)
+$(eco_layout)/prc_top_tt.lib: $(eco_layout)/6_final.odb $(ECO_SDC) $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(ECO_SDC),TT)
 
-$(eco_layout)/prc_top_ff.lib: $(eco_layout)/6_final.odb $(top_abstract_scripts)
-	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(TOP_SDC),FF)
+$(eco_layout)/prc_top_ff.lib: $(eco_layout)/6_final.odb $(ECO_SDC) $(top_abstract_scripts)
+	$(call layout_stage,prc_top,abstract,$(eco_layout),$(ECO_NETLIST),$(ECO_SDC),FF)
 
 .PHONY: eco-repair eco-finish eco-gds eco-views
 eco-repair: $(eco_layout)/7_3_repair.odb
@@ -140,13 +150,13 @@ ir-split-eco:
 # Hand-off views of the patched top with release 1.0's slice, read back
 eco_handoff := build/handoff/eco/rev$(REVISION)
 .PHONY: handoff-eco
-handoff-eco: eco-gds eco-views gds-slice abstract-slice
+handoff-eco: eco-gds eco-views gds-slice abstract-slice $(ECO_SHIFT_SDC)
 	rm -rf $(eco_handoff)
 	mkdir -p $(eco_handoff)/prc_top $(eco_handoff)/prc_slice
 	cp $(eco_layout)/prc_top.gds $(eco_layout)/prc_top.lef $(eco_layout)/prc_top.v $(eco_layout)/prc_top_pins.txt \
 	    $(eco_layout)/prc_top_ss.lib $(eco_layout)/prc_top_tt.lib $(eco_layout)/prc_top_ff.lib $(eco_handoff)/prc_top/
 	cp $(eco_layout)/6_final.spef $(eco_handoff)/prc_top/prc_top.spef
-	cp constraints/prc_top_func.sdc constraints/prc_top_shift.sdc $(eco_handoff)/prc_top/
+	cp $(ECO_SDC) $(ECO_SHIFT_SDC) $(eco_handoff)/prc_top/
 	cp $(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib $(eco_handoff)/prc_slice/
 	@echo "handoff: views of release 1.1, revision $(REVISION), in $(eco_handoff)"
 
@@ -193,11 +203,11 @@ compare-pins-eco:
 # the views target writes those
 eco_views_dir := views/rev$(REVISION)/prc_top_eco
 .PHONY: views-eco
-views-eco: $(eco_views)
+views-eco: $(eco_views) $(ECO_SHIFT_SDC)
 	@rm -rf $(eco_views_dir)
 	@mkdir -p $(eco_views_dir)
 	@for source in $(eco_layout)/prc_top.lef $(eco_layout)/prc_top_ss.lib $(eco_layout)/prc_top_tt.lib $(eco_layout)/prc_top_ff.lib \
-	        $(eco_layout)/prc_top_pins.txt constraints/prc_top_func.sdc constraints/prc_top_shift.sdc; do \
+	        $(eco_layout)/prc_top_pins.txt $(ECO_SDC) $(ECO_SHIFT_SDC); do \
 	    target=$(eco_views_dir)/$$(basename $$source); \
 	    skip=1; \
 	    case $$source in \

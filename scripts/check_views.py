@@ -957,6 +957,8 @@ proc set_false_path {args} {
             -hold { set side hold }
             -setup { set side setup }
             -from { set args [lassign $args from] }
+            -fall_from { set args [lassign $args from]; set side "$side fall" }
+            -rise_from { set args [lassign $args from]; set side "$side rise" }
             -to { set args [lassign $args to] }
             default { error "set_false_path $word: not read" }
         }

@@ -2,10 +2,10 @@ include = "signoff/prc_top.limits.toml"
 name = "prc_top_eco-$revision"
 design = "$copy/designs/prc_top.json"
 
-# Release 1.1: the search-limit ECO on the routed top of release 1.0, in
-# outline revision A or B. The design file, RTL and bench are the patched copy
-# that make writes into build/eco (or another copy, -D copy=). The slices are
-# release 1.0's.
+# Release 1.2: the ECO on the routed top of release 1.0 (the search limit and
+# the request fields' load under a fabric reset), in outline revision A or B.
+# The design file, RTL and bench are the patched copy that make writes into
+# build/eco (or another copy, -D copy=). The slices are release 1.0's.
 [vars]
 revision = "A"
 copy = "build/eco"
@@ -20,11 +20,11 @@ gds = "build/prc_top_eco/layout/rev$revision/prc_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prc_top_func.sdc"]
+sdc = ["constraints/prc_top_func.sdc", "constraints/prc_top_fabric_reset.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prc_top_shift.sdc"]
+sdc = ["constraints/prc_top_shift.sdc", "constraints/prc_top_fabric_reset.sdc"]
 
 [timing]
 max_slew_ns = 0.16
@@ -50,6 +50,11 @@ reason = "the flip-flops are swapped for scan flip-flops and stitched into chain
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "asynchronous core reset at a pin, taken through two flip-flops in each domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+reason = "AHB-Lite asserts hresetn at any time and releases it synchronously to hclk; the release is timed as a bus input, and an assertion reaches only the AHB slave's own flip-flops, each reset by the first edge with hresetn settled low, while the request fields that the core takes with the request load without it, which the slave's own testbench checks at every edge of its window"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -193,7 +193,7 @@ proc replace_input {name pin net} {
 # Core reset, active high at the reset register's inverted output
 set core_reset [pin_net {u_reset.top_rst_n$_DFF_P_} QN]
 
-# AHB slave: decode of 0x020 and write data bits 5:1
+# AHB slave: decode of 0x020, write data bits 5:1 and the request fields' load
 set slave_inputs [dict create \
     hclk [pin_net {u_ahb_slave.request_data$_DFFE_PP_} CLK] \
     hresetn [port_load_net hresetn] \
@@ -214,16 +214,28 @@ for {set bit 0} {$bit < 12} {incr bit} {
 for {set bit 0} {$bit < 3} {incr bit} {
     dict set slave_inputs "hsize\[$bit\]" [port_load_net "hsize\[$bit\]"]
 }
-for {set bit 1} {$bit < 6} {incr bit} {
+for {set bit 0} {$bit < 6} {incr bit} {
     dict set slave_inputs "hwdata\[$bit\]" [port_load_net "hwdata\[$bit\]"]
 }
 for {set bit 0} {$bit < 2} {incr bit} {
     dict set slave_inputs "low_count_n\[$bit\]" [pin_net "u_ahb_slave.low_count\\\[$bit\\\]\$_SDFFE_PP0P_" QN]
 }
+for {set bit 0} {$bit < 5} {incr bit} {
+    dict set slave_inputs "data_index_n\[$bit\]" [pin_net "u_ahb_slave.data_index\\\[$bit\\\]\$_DFFE_PP_" QN]
+    dict set slave_inputs "request_index_n\[$bit\]" [pin_net "u_ahb_slave.request_index\\\[$bit\\\]\$_DFFE_PP_" QN]
+}
+dict set slave_inputs data_write_n [pin_net {u_ahb_slave.data_write$_DFFE_PP_} QN]
+dict set slave_inputs request_write_n [pin_net {u_ahb_slave.request_write$_DFFE_PP_} QN]
+dict set slave_inputs request_data0_n [pin_net {u_ahb_slave.request_data$_DFFE_PP_} QN]
 set slave [add_patch prc_eco_ahb_slave u_ahb_slave $slave_inputs]
 replace_input {u_ahb_slave.state\[0\]$_SDFFE_PP0P_} D [dict get $slave state0_next_mapped]
 replace_input {u_ahb_slave.state\[1\]$_SDFFE_PP0P_} D [dict get $slave state1_next_mapped]
 replace_input {u_ahb_slave.error_out$_SDFFE_PP0P_} D [dict get $slave error_next_mapped]
+for {set bit 0} {$bit < 5} {incr bit} {
+    replace_input "u_ahb_slave.request_index\\\[$bit\\\]\$_DFFE_PP_" D [dict get $slave "request_index_next\[$bit\]"]
+}
+replace_input {u_ahb_slave.request_write$_DFFE_PP_} D [dict get $slave request_write_next]
+replace_input {u_ahb_slave.request_data$_DFFE_PP_} D [dict get $slave request_data0_next]
 
 # Core registers: write data bits 5:1, SEARCH_LIMIT and its read path
 set register_inputs [dict create \

@@ -1,7 +1,7 @@
-// Logic added to the AHB-Lite slave for SEARCH_LIMIT: the decode of 0x020,
-// which turns its ERROR into a core access, and write data bits 5:1 held
-// across the crossing. State inputs are flip-flop outputs of release 1.0,
-// inverted as its flip-flops give them.
+// Logic added to the AHB-Lite slave: the decode of 0x020, which turns its ERROR
+// into a core access, write data bits 5:1 held across the crossing, and the
+// load of every request field with no term of hresetn. State inputs are
+// flip-flop outputs of release 1.0, inverted as its flip-flops give them.
 module prc_eco_ahb_slave (
     input  wire        hclk,
     input  wire        hresetn,
@@ -9,7 +9,7 @@ module prc_eco_ahb_slave (
     input  wire [11:0] haddr,
     input  wire        htrans_nonidle,
     input  wire [2:0]  hsize,
-    input  wire [5:1]  hwdata,
+    input  wire [5:0]  hwdata,
     input  wire        hready,
     input  wire        state0_n,
     input  wire        state1_n,
@@ -17,6 +17,11 @@ module prc_eco_ahb_slave (
     input  wire        acknowledge_sync_n,
     input  wire [1:0]  low_count_n,
     input  wire        core_up_n,
+    input  wire [4:0]  data_index_n,
+    input  wire        data_write_n,
+    input  wire [4:0]  request_index_n,
+    input  wire        request_write_n,
+    input  wire        request_data0_n,
 
     // State and error flag inputs as release 1.0 computes them
     input  wire        state0_next,
@@ -25,6 +30,11 @@ module prc_eco_ahb_slave (
     output wire        state0_next_mapped,
     output wire        state1_next_mapped,
     output wire        error_next_mapped,
+
+    // Next state of release 1.0's request field flip-flops
+    output wire [4:0]  request_index_next,
+    output wire        request_write_next,
+    output wire        request_data0_next,
 
     output reg  [5:1]  request_data
 );
@@ -42,13 +52,17 @@ module prc_eco_ahb_slave (
     assign state1_next_mapped = state1_next && !limit_access;
     assign error_next_mapped = error_next && !limit_access;
 
-    // Write data captured with bit 0, as the request rises
-    assign hold = hresetn && !state0_n && state1_n && !core_up_n && request_n && acknowledge_sync_n
+    // Request fields loaded as the request rises. An assertion of hresetn at
+    // that edge may stop the request, so the load must not depend on it.
+    assign hold = !state0_n && state1_n && !core_up_n && request_n && acknowledge_sync_n
         && !low_count_n[1] && low_count_n[0];
+    assign request_index_next = hold ? ~data_index_n : ~request_index_n;
+    assign request_write_next = hold ? !data_write_n : !request_write_n;
+    assign request_data0_next = hold ? hwdata[0] : !request_data0_n;
 
     always @(posedge hclk) begin
         if (hold) begin
-            request_data <= hwdata;
+            request_data <= hwdata[5:1];
         end
     end
 
