@@ -209,9 +209,13 @@ domain, for assertion as well as release, so it takes effect two or three
 cycles of that clock after the pin changes. After its release every slice
 sweeps its 256 sets for 256 ``clk`` cycles, and the first lookup or search can
 be transferred in the cycle after the sweep. ``hresetn`` is the AHB-Lite bus's
-own reset. It must be released synchronously to ``hclk`` with the timing of
-the bus's other inputs, and takes effect at the first ``hclk`` edge that
-samples it. A transfer whose address phase falls in the first cycle after its
+own reset. It may be asserted at any time, must be released synchronously to
+``hclk`` with the timing of the bus's other inputs, and takes effect at the
+first ``hclk`` edge that samples it. In releases 1.0 and 1.1 an assertion
+inside the setup and hold window of the ``hclk`` edge at which the AHB slave
+passes an access to the core can make the core write a register with the
+fields of two accesses, so there ``hresetn`` should be asserted synchronously
+too. Release 1.2 takes the assertion at any time. A transfer whose address phase falls in the first cycle after its
 release is served. Accesses to core-domain registers get ERROR until the
 slave's own copy of the core reset is released, at most 64 ``clk`` cycles
 after ``rst_n`` rises. The interface description (Interface of the prefix
@@ -324,6 +328,18 @@ flip-flops, and the five on ``hclk`` follow ``u_ahb_slave.request_data`` on
 chain 19, which grows to 57. The other chains are unchanged. The order of
 each chain is written to ``scan_chains.txt`` in
 ``build/prc_top_eco/layout/rev<revision>/``.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the AHB slave's request fields loaded
+whatever ``hresetn`` is, so that a fabric reset asserted at any time passes
+the core either no access or the whole access (specification, section
+Clocks, resets and modes). It is built the same way, as an ECO on the routed
+top of release 1.0, and adds no flip-flop, port or register. Its LEF, pin
+order, scan chains and programming equal release 1.1's, and its views are in
+the same places. Its SDCs add one exception, which drops the hold check of
+the assertion of ``hresetn``.
 
 Estimates
 ---------

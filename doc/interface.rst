@@ -342,8 +342,8 @@ reset ``rst_n`` is asynchronous and must stay low for at least two ``clk``
 cycles. The block synchronizes it, both as it falls and as it rises, so the
 core logic takes it two to three ``clk`` cycles after the pin changes. The AHB
 slave's copy in ``hclk`` follows later, as given below. The fabric reset ``hresetn`` is the AHB-Lite
-bus's own, released synchronously to ``hclk``, and takes effect at the first
-rising edge of ``hclk`` that samples it.
+bus's own, asserted at any time and released synchronously to ``hclk``, and
+takes effect at the first rising edge of ``hclk`` that samples it.
 
 A core reset (``rst_n`` low) on its own:
 
