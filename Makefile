@@ -151,7 +151,7 @@ include tests/slave_reset/slave_reset.mk
 # through placement with its own checks, the placed netlist's equivalence with
 # the RTL, the early sign-off of each level, the floorplan, scan and Vt
 # checks of the placed slice, and the IR split, view and pin checks on their
-# own cases; then for release 1.1 the same function checks on the patched
+# own cases; then for release 1.2 the same function checks on the patched
 # copy, the patched top's synthesis proved equal to its RTL, its early
 # sign-off, and the AHB slave's own testbench under a fabric reset at each edge.
 # Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
@@ -173,7 +173,7 @@ ci:
 .PHONY: ci
 
 # Sign-off of both revisions: synthesis once, then each revision on its own
-# cores, both levels of release 1.0 rebuilt to GDS and the ECO of release 1.1
+# cores, both levels of release 1.0 rebuilt to GDS and the ECO of release 1.2
 # applied to that top, the sign-off command at each level (the slice first,
 # since the tops' levels check reads its report), then the project's own
 # checks of what the command doesn't measure, on both tops. The two tops of a
@@ -209,7 +209,7 @@ signoff:
 	done; \
 	echo "signoff: pins of revision B against A"; \
 	grep -E '^(check_floorplan|check_views|FAIL)' $(SIGNOFF_LOGS)/compare_pins.log; \
-	echo "signoff: pins of release 1.1, revision B against A and each against release 1.0"; \
+	echo "signoff: pins of release 1.2, revision B against A and each against release 1.0"; \
 	grep -E '^(check_floorplan|check_views|ok |FAIL)' $(SIGNOFF_LOGS)/compare_pins_eco.log; \
 	echo "signoff: both revisions took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
@@ -229,7 +229,7 @@ signoff-revision:
 	    echo "signoff: make $$target"; \
 	    $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	echo "signoff: Vt share of each final netlist and of the block as placed, release 1.0 then 1.1"; \
+	echo "signoff: Vt share of each final netlist and of the block as placed, release 1.0 then 1.2"; \
 	python3 scripts/check_vt.py $(slice_final_netlist) $(top_final_netlist) \
 	    --block $(top_final_netlist) $(slice_final_netlist) || status=1; \
 	python3 scripts/check_vt.py $(eco_layout)/prc_top.v \

@@ -1,4 +1,4 @@
-# Release 1.1 as an ECO on release 1.0's routed top. rtl/, tb/, the
+# Releases 1.1 and 1.2 as an ECO on release 1.0's routed top. rtl/, tb/, the
 # constraints and the layout of release 1.0 stay as they are. The patches in
 # eco/ are applied to a copy in build/eco, which is synthesized as the
 # reference of the change, and the ECO stages edit the routed top of each
@@ -158,22 +158,22 @@ handoff-eco: eco-gds eco-views gds-slice abstract-slice $(ECO_SHIFT_SDC)
 	cp $(eco_layout)/6_final.spef $(eco_handoff)/prc_top/prc_top.spef
 	cp $(ECO_SDC) $(ECO_SHIFT_SDC) $(eco_handoff)/prc_top/
 	cp $(slice_layout)/prc_slice.lef $(slice_layout)/prc_slice_ss.lib $(eco_handoff)/prc_slice/
-	@echo "handoff: views of release 1.1, revision $(REVISION), in $(eco_handoff)"
+	@echo "handoff: views of release 1.2, revision $(REVISION), in $(eco_handoff)"
 
 check-views-eco: handoff-eco
-	taskset -c $(CHECK_CPUS) python3 scripts/check_views.py level --design prc_top --label "release 1.1 revision $(REVISION)" \
+	taskset -c $(CHECK_CPUS) python3 scripts/check_views.py level --design prc_top --label "release 1.2 revision $(REVISION)" \
 	    --lef $(eco_handoff)/prc_top/prc_top.lef --pins $(eco_handoff)/prc_top/prc_top_pins.txt --def $(eco_layout)/6_final.def \
 	    --lib-ss $(eco_handoff)/prc_top/prc_top_ss.lib --lib-tt $(eco_handoff)/prc_top/prc_top_tt.lib \
 	    --lib-ff $(eco_handoff)/prc_top/prc_top_ff.lib --netlist $(eco_handoff)/prc_top/prc_top.v \
 	    --sdc $(eco_handoff)/prc_top/prc_top_func.sdc --sdc-shift $(eco_handoff)/prc_top/prc_top_shift.sdc \
 	    --rtl $(ECO_COPY)/rtl/prc_top.v --measure-arrival --spef $(eco_handoff)/prc_top/prc_top.spef \
 	    --platform $(PLATFORM_DIR) --block-lef $(eco_handoff)/prc_slice/prc_slice.lef \
-	    --block-lib $(eco_handoff)/prc_slice/prc_slice_ss.lib --without-arcs "prc_top release 1.1"
+	    --block-lib $(eco_handoff)/prc_slice/prc_slice_ss.lib --without-arcs "prc_top release 1.2"
 
 check-vt-eco:
 	python3 scripts/check_vt.py $(eco_layout)/prc_top.v --block $(eco_layout)/prc_top.v $(slice_layout)/prc_slice.v
 
-# The top's pins of release 1.1: revision B against A on the final DEFs, the
+# The top's pins of release 1.2: revision B against A on the final DEFs, the
 # committed views of B against A, and each revision's committed views against
 # release 1.0's, which must be equal apart from their first line
 .PHONY: compare-pins-eco
@@ -191,15 +191,15 @@ compare-pins-eco:
 	for revision in A B; do \
 	    for view in prc_top.lef prc_top_pins.txt; do \
 	        if diff <(tail -n +2 views/rev$$revision/prc_top/$$view) <(tail -n +2 views/rev$$revision/prc_top_eco/$$view) > /dev/null; then \
-	            echo "ok   revision $$revision $$view of release 1.1 equals release 1.0's"; \
+	            echo "ok   revision $$revision $$view of release 1.2 equals release 1.0's"; \
 	        else \
-	            echo "FAIL revision $$revision $$view of release 1.1 differs from release 1.0's"; status=1; \
+	            echo "FAIL revision $$revision $$view of release 1.2 differs from release 1.0's"; status=1; \
 	        fi; \
 	    done; \
 	done; \
 	exit $$status
 
-# The small views of release 1.1 in views/, beside release 1.0's, written as
+# The small views of release 1.2 in views/, beside release 1.0's, written as
 # the views target writes those
 eco_views_dir := views/rev$(REVISION)/prc_top_eco
 .PHONY: views-eco

@@ -25,8 +25,8 @@ WITHOUT_ARCS = {
         (r"scan_(in|out)\[([0-9]|1[0-5])\]", "the slice chains' ends are gated with scan_en, which the functional SDC holds at 0"),
         (r"hburst\[\d\]|hprot\[\d\]|htrans\[0\]|hwdata\[([1-9]|[12]\d|3[01])\]", "the AHB-Lite slave never reads them"),
     ],
-    # Release 1.1 reads write data bits 5:0, for SEARCH_LIMIT
-    "prc_top release 1.1": [
+    # Releases 1.1 and 1.2 read write data bits 5:0, for SEARCH_LIMIT
+    "prc_top release 1.2": [
         (r"scan_(in|out)\[([0-9]|1[0-5])\]", "the slice chains' ends are gated with scan_en, which the functional SDC holds at 0"),
         (r"hburst\[\d\]|hprot\[\d\]|htrans\[0\]|hwdata\[([6-9]|[12]\d|3[01])\]", "the AHB-Lite slave never reads them"),
     ],
