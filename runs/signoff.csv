@@ -64,32 +64,32 @@ prc_top-B,wire_length_um,377385
 prc_top_eco-A,bench_hit_latency_cycles,5
 prc_top_eco-A,bench_lookups_per_us,1190.48
 prc_top_eco-A,bench_update_ack_cycles,7
-prc_top_eco-A,cell_area_um2,5524.93
+prc_top_eco-A,cell_area_um2,5526.04
 prc_top_eco-A,core_area_um2,190568
 prc_top_eco-A,die_area_um2,191532
-prc_top_eco-A,excepted_endpoints,192
-prc_top_eco-A,exceptions,14
-prc_top_eco-A,hold_slack_ns,0.009514
+prc_top_eco-A,excepted_endpoints,270
+prc_top_eco-A,exceptions,15
+prc_top_eco-A,hold_slack_ns,0.009419
 prc_top_eco-A,max_delays_ns,0.8
 prc_top_eco-A,period_ns,0.8
-prc_top_eco-A,power_mw,338.97
-prc_top_eco-A,setup_slack_ns,0.008251
-prc_top_eco-A,synth_cells,22328
+prc_top_eco-A,power_mw,338.971
+prc_top_eco-A,setup_slack_ns,0.005488
+prc_top_eco-A,synth_cells,22408
 prc_top_eco-A,timed_endpoints,38180
-prc_top_eco-A,wire_length_um,385306
+prc_top_eco-A,wire_length_um,385431
 prc_top_eco-B,bench_hit_latency_cycles,5
 prc_top_eco-B,bench_lookups_per_us,1190.48
 prc_top_eco-B,bench_update_ack_cycles,7
-prc_top_eco-B,cell_area_um2,5614.03
+prc_top_eco-B,cell_area_um2,5615.15
 prc_top_eco-B,core_area_um2,183038
 prc_top_eco-B,die_area_um2,183987
-prc_top_eco-B,excepted_endpoints,192
-prc_top_eco-B,exceptions,14
-prc_top_eco-B,hold_slack_ns,0.008022
+prc_top_eco-B,excepted_endpoints,270
+prc_top_eco-B,exceptions,15
+prc_top_eco-B,hold_slack_ns,0.008134
 prc_top_eco-B,max_delays_ns,0.8
 prc_top_eco-B,period_ns,0.8
 prc_top_eco-B,power_mw,339.362
-prc_top_eco-B,setup_slack_ns,0.018903
-prc_top_eco-B,synth_cells,22328
+prc_top_eco-B,setup_slack_ns,0.018875
+prc_top_eco-B,synth_cells,22408
 prc_top_eco-B,timed_endpoints,38180
-prc_top_eco-B,wire_length_um,379938
+prc_top_eco-B,wire_length_um,380063
