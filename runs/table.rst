@@ -261,3 +261,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592, 5,525, 5,614
+   * - `19 <19-record-1.2.rst>`_
+     - aa762a0 (ECO inputs)
+     - slice A, slice B, ECO top A, ECO top B
+     - release 1.2's ECO, sign-off ``--record`` at the ECO top; FAIL at lock, levels and the cells-added goal only
+     - +37.7, +25.5, +5.5, +18.9
+     - 0
+     - +7.9, +8.5, +9.4, +8.1
+     - 0
+     - 0
+     - 4,595, 4,654, 5,526, 5,615
