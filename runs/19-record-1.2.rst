@@ -22,7 +22,10 @@ The patch stage added 179 cells (174 of the three patch netlists and five
 port buffers) and rerouted 264 nets in each revision, against 178 cells in
 release 1.1's. The AHB slave's patch now has 43 cells, five of them
 flip-flops. The repair stage resized five
-cells in revision A and seven in revision B, moved none and added none. The
+cells in revision A and seven in revision B, moved none and added none.
+Sign-off counts against release 1.0's top: 186 cells added, none removed or
+moved, none resized in revision A and one in revision B (the others were
+new cells), and 310 and 312 nets rerouted. The
 flow's own timing of the final layouts:
 
 .. code-block:: text
