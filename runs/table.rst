@@ -271,3 +271,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,526, 5,615
+   * - `20 <20-release-1.2.rst>`_
+     - b30bc95
+     - slice A, slice B, top A, top B (ECO tops stopped)
+     - ``make signoff`` from an empty build, ``--release``; PASS at slices and release 1.0 tops, ECO tops stopped before drc, faults and record
+     - +37.7, +25.5, +5.3, +21.1, (ECO tops: no report)
+     - 0
+     - +7.9, +8.5, +9.1, +8.0, (ECO tops: no report)
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592

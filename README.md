@@ -30,7 +30,8 @@ tag `v1.0` on it, which a clone does not hold. Run 18 below signed release
 small ones are kept in `views/`, and `doc/release.rst` describes the
 release. The open items below are
 weaknesses of the checks and the estimates that the figures rest on. The RTL
-is frozen (see the specification).
+is frozen (see the specification). Release 1.0 keeps a fault of the AHB
+slave under an asynchronous fabric reset, which release 1.2 mends.
 
 **Release 1.1 (search limit), an ECO on release 1.0's routed top, commit
 a34da91: signed off.** `SEARCH_LIMIT` at 0x020 caps the searches open at the
@@ -48,7 +49,40 @@ comparison) passed on both releases' layouts, in 9,339 s (run 18,
 added, none removed or moved, one resized in revision B, 278 and 285 nets
 rerouted; its LEF and pin order equal release 1.0's. Run 18 gives both
 releases' figures side by side. CI (`.ci/run`) passed on a clean clone of
-commit a34da91 in 3,326 s; the commits after it change documents only.
+commit a34da91 in 3,326 s. Release 1.1 keeps release 1.0's fault of the AHB
+slave under an asynchronous fabric reset.
+
+**Release 1.2 (fabric reset mend), an ECO on release 1.0's routed top,
+commit b30bc95: not yet signed off by a release run.** Release 1.2 is
+release 1.1 with the AHB slave's request fields loaded whatever `hresetn`
+is, so that a fabric reset asserted at any time, as AHB-Lite allows, passes
+the core either no access or the whole one (`doc/release_1_2.rst`).
+Releases 1.0 and 1.1 keep the fault: there an assertion inside the setup and
+hold window of the `hclk` edge that raises a request to the core registers
+can make the core write a register with the fields of two accesses. `make`
+rebuilds release 1.0 unchanged and applies the patches in `eco/` and the ECO
+stages in `flow/prc_top_eco/`, which now build release 1.2; release 1.1's
+patches, stages and views are those of commit a34da91, where `make` builds
+them. In run 19 (`runs/19-record-1.2.rst`) the ECO top passed every sign-off
+check in both revisions but three that the run itself explains (`lock` and
+`levels`, from a working copy that then missed the locked 1.4 GHz limits,
+and the cells-added goal of release 1.1, since raised to 190), and the
+project's own checks of the ECO top passed. The release run on a fresh clone
+of commit b30bc95 (run 20, `runs/20-release-1.2.rst`) signed off both slices
+and both release 1.0 tops with the release bars, and its ECO tops had passed
+every check that had ended (28 in each revision, mutants included, none
+failed) when the session had to stop the run, before `drc`, `goals`, `faults`,
+`levels` and `record`. The ECO top
+of release 1.2 (run 19): setup +5.5 ps and +18.9 ps, hold +9.4 ps and +8.1 ps,
+339.0 mW and 339.4 mW (revisions A and B), 186 cells added, none removed or
+moved, none and one resized, 310 and 312 nets rerouted; its LEF and pin
+order equal release 1.0's. The mend is tested by the slave's own testbench
+(`make bench-slave-reset`), which release 1.2's slave passes and release
+1.0's and 1.1's fail, and sign-off's crossing table shows `hresetn` reaching
+none of the request field flip-flops. CI (`.ci/run`) passed on a clean clone
+of commit 181c42f in 3,526 s; the commits after it change the ECO top's
+cells-added goal, which CI does not check, runs/signoff.csv, which CI does
+not compare, and documents.
 
 ## Targets and results
 
@@ -57,7 +91,8 @@ Every figure is release 1.0's, from its release run, run 15
 equal those of run 14 (`runs/14-closure.rst`, commit 61080df), which built
 the same layouts with `--record`, and of run 18, except the slice's mutant
 count (27 of 30 in run 15, 28 in runs 14 and 18; see Open items). Release
-1.1's figures are in run 18's record. `runs/table.rst` lists every run.
+1.1's figures are in run 18's record and release 1.2's in run 19's.
+`runs/table.rst` lists every run.
 Sign-off runs are `signoff run signoff/NAME.toml -D revision=A|B`.
 
 | Target | Limit | Revision A | Revision B | Source |
@@ -135,8 +170,9 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 - Release 1.1: release 1.0's bench, unchanged, fails on the new RTL and
   netlists at exactly one check, its read of 0x020 as unmapped
   (`runs/16-eco-search-limit.rst`); the bench of release 1.1 replaces that
-  read. Flat timing of the ECO top in revision A is +0.8 ps, because the
-  output budgets' reference register moved (run 17). The search-limit
+  read. Flat timing of release 1.1's ECO top in revision A was +0.8 ps,
+  because the output budgets' reference register moved (run 17); release
+  1.2's is +5.1 ps (run 19). The search-limit
   cases check at the ports the cycle of a search that a freed entry lets
   go, and that a write is in force by its completion (a raise's first
   released search is valid before it); the write's own cycle S + 3 lies
@@ -144,6 +180,19 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   in the search-limit logic (the draw at the ECO top equals release 1.0's),
   so the mutant bar says nothing about the new logic; the planted faults
   and the bench's cases are what test it (run 18).
+- Release 1.2: the mend is tested by the slave's own testbench, not by
+  sign-off's bench, which can't reach the request fields, and a simulation
+  can't show metastability. The testbench checks edges 120 to 719 of one
+  seed in CI, each copy sees `hresetn` low at one edge only, and the core
+  side never resets. Sign-off lists `hresetn` with the scheme "other", which
+  it prints as not verified; its crossing table of the final netlist shows
+  `hresetn` reaching only the slave's 39 own flip-flops (run 19). No planted
+  fault of sign-off's `faults` list covers the mend, since sign-off's bench
+  can't see it; the slave's testbench fails on release 1.0's and 1.1's
+  slaves instead. The ECO top's Liberty files carry no hold arc on
+  `hresetn` (the release note gives the reason and the check that stands in).
+  Flat timing of the ECO top uses release 1.0's constraints, which time the
+  assertion for hold as well.
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
@@ -161,6 +210,7 @@ protocol models and the design review).
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, the floorplan, scan and Vt checks, and the IR split, view and pin checks on their own cases |
 | `make bench` | every testbench run in Verilator |
 | `make bench-four-state` | every testbench run in the four-state simulator |
+| `make bench-slave-reset` | the AHB slave's own testbench, `hresetn` asserted at one edge in each of 600 copies, on release 1.2's slave (must pass) and release 1.0's (must fail) |
 | `make model` | the two protocol models (needs rumur; outside CI) |
 | `make synth-slice synth-top` | synthesis |
 | `make place-slice place-top` | floorplan, power grid, scan and placement |
@@ -168,8 +218,8 @@ protocol models and the design review).
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs and pin order of both levels, in `build/handoff/` |
 | `make views` | the small views (LEF, Liberty, pin order, SDCs) of both levels into `views/`, which the repository keeps |
 | `make check-views`, `make compare-pins` | the views read back as an integrator reads them, and revision B's pins against revision A's |
-| `make signoff` | both revisions side by side: both levels rebuilt to GDS and the release 1.1 ECO applied, the sign-off command at each level and at the ECO top, then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
-| `make eco-gds eco-views`, `make handoff-eco`, `make compare-pins-eco` | the release 1.1 ECO top, its views, and its pins against release 1.0's |
+| `make signoff` | both revisions side by side: both levels rebuilt to GDS and the release 1.2 ECO applied, the sign-off command at each level and at the ECO top, then the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` is passed on) |
+| `make eco-gds eco-views`, `make handoff-eco`, `make compare-pins-eco` | the release 1.2 ECO top, its views, and its pins against release 1.0's |
 | `make top-units`, `make spine-congestion`, `make picture-slice picture-top` | the top's size by unit, the spine's global-route usage, the layout pictures |
 | `make flat-timing`, `make scan-shift-slice scan-shift-top`, `make ir-split` | the project's own checks of what sign-off doesn't measure |
 | `make REVISION=B ...` | the same for outline revision B (targets of one revision) |
