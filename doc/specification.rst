@@ -791,26 +791,25 @@ Clocks, resets and modes
 
 ``rst_n`` is synchronized in each domain that uses it through two
 flip-flops, for assertion as well as release (``prc_sync``). No flip-flop has
-an asynchronous reset, because no ASAP7 scan flip-flop has one. ``hresetn`` is
-the fabric bus's own reset, which AHB-Lite asserts at any time and releases
-synchronously to ``hclk``. The AHB slave's state machine takes it as a
-synchronous reset without a synchronizer, so the slave leaves reset in the same
-cycle as the bus master and serves a transfer that starts in the first cycle
-after the release. An assertion can come inside the setup and hold window of
-the edge at which the slave raises its request to the core registers, and each
-flip-flop then resolves on its own. The request's index, write bit and data
-are therefore loaded at that edge whatever ``hresetn`` is, and only the request
-flip-flop itself sees the reset, so the core gets either no access or the
-whole access. The functional and shift constraints drop the hold check of the
-assertion and keep its setup check, which bounds how far apart the slave's
-flip-flops see it. Releases 1.0 and 1.1 load the fields only while ``hresetn``
-is high, so there an assertion in that window can send the core a request
-made of two accesses. The core reset
+an asynchronous reset, because no ASAP7 scan flip-flop has one. The core reset
 is then registered once for each column, and that register is the reset of
 the column's slices and of the ports in front of them. A port's ready and valid
 are gated by the same registered reset as the logic behind it, so both enter
 and leave reset in the same cycle and the far side never sees a handshake
 change half-way through a cycle.
+
+``hresetn`` is the fabric bus's own reset, which AHB-Lite asserts at any time
+and releases synchronously to ``hclk``. The AHB slave's state machine takes it
+as a synchronous reset without a synchronizer, so the slave leaves reset in the
+same cycle as the bus master and serves a transfer that starts in the first
+cycle after the release. An assertion can come inside the setup and hold
+window of the edge at which the slave raises its request to the core
+registers, and each flip-flop then resolves on its own. The request's index,
+write bit and data are therefore loaded at that edge whatever ``hresetn`` is,
+and only the request flip-flop itself sees the reset, so the core gets either
+no access or the whole access. The top's functional and shift constraints
+drop the hold check of the assertion and keep its setup check, which bounds
+how far apart the slave's flip-flops see it.
 
 After the core reset each slice sweeps all 256 sets invalid before any port
 accepts a transfer, because the SRAMs power up with arbitrary contents. The
