@@ -281,3 +281,13 @@ figure.
      - 0
      - 0
      - 4,595, 4,654, 5,503, 5,592
+   * - `21 <21-release-1.2.rst>`_
+     - 50535b2
+     - slice A, slice B, top A, top B, ECO top A, ECO top B
+     - ``make signoff`` from an empty build, ``--release``, PASS
+     - +37.7, +25.5, +5.3, +21.1, +5.5, +18.9
+     - 0
+     - +7.9, +8.5, +9.1, +8.0, +9.4, +8.1
+     - 0
+     - 0
+     - 4,595, 4,654, 5,503, 5,592, 5,526, 5,615
