@@ -53,36 +53,34 @@ commit a34da91 in 3,326 s. Release 1.1 keeps release 1.0's fault of the AHB
 slave under an asynchronous fabric reset.
 
 **Release 1.2 (fabric reset mend), an ECO on release 1.0's routed top,
-commit b30bc95: not yet signed off by a release run.** Release 1.2 is
-release 1.1 with the AHB slave's request fields loaded whatever `hresetn`
-is, so that a fabric reset asserted at any time, as AHB-Lite allows, passes
-the core either no access or the whole one (`doc/release_1_2.rst`).
-Releases 1.0 and 1.1 keep the fault: there an assertion inside the setup and
-hold window of the `hclk` edge that raises a request to the core registers
-can make the core write a register with the fields of two accesses. `make`
-rebuilds release 1.0 unchanged and applies the patches in `eco/` and the ECO
-stages in `flow/prc_top_eco/`, which now build release 1.2; release 1.1's
-patches, stages and views are those of commit a34da91, where `make` builds
-them. In run 19 (`runs/19-record-1.2.rst`) the ECO top passed every sign-off
-check in both revisions but three that the run itself explains (`lock` and
-`levels`, from a working copy that then missed the locked 1.4 GHz limits,
-and the cells-added goal of release 1.1, since raised to 190), and the
-project's own checks of the ECO top passed. The release run on a fresh clone
-of commit b30bc95 (run 20, `runs/20-release-1.2.rst`) signed off both slices
-and both release 1.0 tops with the release bars, and its ECO tops had passed
-every check that had ended (28 in each revision, mutants included, none
-failed) when the session had to stop the run, before `drc`, `goals`, `faults`,
-`levels` and `record`. The ECO top
-of release 1.2 (run 19): setup +5.5 ps and +18.9 ps, hold +9.4 ps and +8.1 ps,
-339.0 mW and 339.4 mW (revisions A and B), 186 cells added, none removed or
-moved, none and one resized, 310 and 312 nets rerouted; its LEF and pin
-order equal release 1.0's. The mend is tested by the slave's own testbench
-(`make bench-slave-reset`), which release 1.2's slave passes and release
-1.0's and 1.1's fail, and sign-off's crossing table shows `hresetn` reaching
-none of the request field flip-flops. CI (`.ci/run`) passed on a clean clone
-of commit 181c42f in 3,526 s; the commits after it change the ECO top's
-cells-added goal, which CI does not check, runs/signoff.csv, which CI does
-not compare, and documents.
+commit 50535b2: signed off.** Release 1.2 is release 1.1 with the AHB
+slave's request fields loaded whatever `hresetn` is, so that a fabric reset
+asserted at any time, as AHB-Lite allows, passes the core either no access
+or the whole one (`doc/release_1_2.rst`). Releases 1.0 and 1.1 keep the
+fault: there an assertion inside the setup and hold window of the `hclk`
+edge that raises a request to the core registers can make the core write a
+register with the fields of two accesses. `make` rebuilds release 1.0
+unchanged and applies the patches in `eco/` and the ECO stages in
+`flow/prc_top_eco/`, which now build release 1.2; release 1.1's patches,
+stages and views are those of commit a34da91, where `make` builds them.
+`make signoff SIGNOFF_FLAGS=--release`, on a fresh clone of commit 50535b2
+beside the locked limits with an empty build folder, rebuilt release 1.0,
+applied the ECO and ended in SIGNOFF PASS with sign-off's release bars at
+both slices, both release 1.0 tops and both ECO tops, with the `lock` check
+compared at each; the project's own checks passed on both releases' layouts,
+in 11,959 s (run 21, `runs/21-release-1.2.rst`). The ECO top: setup +5.5 ps
+and +18.9 ps, hold +9.4 ps and +8.1 ps, 339.0 mW and 339.4 mW (revisions A
+and B), 186 cells added, none removed or moved, none and one resized, 310
+and 312 nets rerouted; its LEF and pin order equal release 1.0's. The mend
+is tested by the slave's own testbench (`make bench-slave-reset`), which
+release 1.2's slave passes and release 1.0's and 1.1's fail, and sign-off's
+crossing table shows `hresetn` reaching none of the request field
+flip-flops. Run 19 (`runs/19-record-1.2.rst`) built the same layouts and
+recorded the figures; run 20 was an earlier release run that the session
+limit stopped before the ECO tops' last checks. CI (`.ci/run`) passed on a
+clean clone of commit 181c42f in 3,526 s; the commits after it change the
+ECO top's cells-added goal, which CI does not check, runs/signoff.csv,
+which CI does not compare, and documents.
 
 ## Targets and results
 
@@ -91,7 +89,7 @@ Every figure is release 1.0's, from its release run, run 15
 equal those of run 14 (`runs/14-closure.rst`, commit 61080df), which built
 the same layouts with `--record`, and of run 18, except the slice's mutant
 count (27 of 30 in run 15, 28 in runs 14 and 18; see Open items). Release
-1.1's figures are in run 18's record and release 1.2's in run 19's.
+1.1's figures are in run 18's record and release 1.2's in run 21's.
 `runs/table.rst` lists every run.
 Sign-off runs are `signoff run signoff/NAME.toml -D revision=A|B`.
 
@@ -172,7 +170,7 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   (`runs/16-eco-search-limit.rst`); the bench of release 1.1 replaces that
   read. Flat timing of release 1.1's ECO top in revision A was +0.8 ps,
   because the output budgets' reference register moved (run 17); release
-  1.2's is +5.1 ps (run 19). The search-limit
+  1.2's is +5.1 ps (runs 19 and 21). The search-limit
   cases check at the ports the cycle of a search that a freed entry lets
   go, and that a write is in force by its completion (a raise's first
   released search is valid before it); the write's own cycle S + 3 lies
@@ -186,13 +184,19 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   seed in CI, each copy sees `hresetn` low at one edge only, and the core
   side never resets. Sign-off lists `hresetn` with the scheme "other", which
   it prints as not verified; its crossing table of the final netlist shows
-  `hresetn` reaching only the slave's 39 own flip-flops (run 19). No planted
+  `hresetn` reaching only the slave's 39 own flip-flops (runs 19 and 21). No planted
   fault of sign-off's `faults` list covers the mend, since sign-off's bench
   can't see it; the slave's testbench fails on release 1.0's and 1.1's
   slaves instead. The ECO top's Liberty files carry no hold arc on
   `hresetn` (the release note gives the reason and the check that stands in).
   Flat timing of the ECO top uses release 1.0's constraints, which time the
   assertion for hold as well.
+- The ECO top's synthesized netlist, which sign-off reads as the
+  synthesis result, is built by `make synth-eco`, which `make signoff` runs
+  first; the ECO's layout stages don't read it. Run 19's sign-off, started
+  after a change to the ECO top's SDC without `make synth-eco`, read the
+  older netlist (22,408 cells against 22,521 in run 21; run 21's record
+  gives the details).
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
