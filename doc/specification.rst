@@ -429,8 +429,8 @@ arrives during a sweep starts it again from set 0, so only the newer sweep
 reports. ``sweep_epoch`` holds the epoch with which the current or last sweep
 began (0 after reset), and the top counts a ``sweep_done`` only when
 ``sweep_epoch`` equals its own epoch. An idle slice sweeps a set each cycle, so
-``sweep_done`` comes 257 cycles after an epoch change, and 256 cycles after
-the first cycle out of reset.
+``sweep_done`` is first valid 256 cycles after the edge that takes an epoch
+change, and 255 cycles after the first edge that samples ``rst_n`` high.
 
 ``cnt_hit`` is high for one cycle, the cycle after a response with
 ``lkp_rsp_hit`` set has been taken at the lookup response port, and
@@ -663,11 +663,12 @@ and the engine acknowledges once every slice has pulsed.
 The acknowledgement path is counted in edges from the edge *u* at which the
 west pins accept the update. The input register takes the update at *u* and
 drives the centre, where the merge entries are marked and the message enters
-the channel at *u* + 1. The slices take it at *u* + 2, a slice with nothing
-counted raises ``upd_done`` at *u* + 3, and the column status register takes
-the pulse at *u* + 4. ``upd_ack_valid`` is first valid at the west pin at edge
-*u* + 5, 5 cycles after the accepting edge. Each cycle that a slice waits for
-a counted hit to leave adds one.
+the channel at *u* + 1. The column registers take it at *u* + 2. Each slice
+takes it at *u* + 3, and a slice with nothing counted raises ``upd_done`` at
+that edge. The column status register takes the pulse at *u* + 4.
+``upd_ack_valid`` is first valid at the west pin at edge *u* + 5, 5 cycles
+after the accepting edge. Each cycle that a slice waits for a counted hit to
+leave adds one.
 The limit of 10 leaves five cycles for those hits, and with every response
 port ready they leave within two.
 
