@@ -145,6 +145,7 @@ include flow/scan_shift.mk
 include flow/checks.mk
 include flow/eco.mk
 include tests/slave_reset/slave_reset.mk
+include tests/slice_reset/slice_reset.mk
 
 # Continuous integration, the README's test command: the locked limits, the
 # design files and the bench with its coverage and mutants at both levels, the slice's flow
@@ -153,7 +154,8 @@ include tests/slave_reset/slave_reset.mk
 # checks of the placed slice, and the IR split, view and pin checks on their
 # own cases; then for release 1.2 the same function checks on the patched
 # copy, the patched top's synthesis proved equal to its RTL, its early
-# sign-off, and the AHB slave's own testbench under a fabric reset at each edge.
+# sign-off, and the AHB slave's own testbench under a fabric reset at each edge;
+# and the slice's own testbench under a core reset at each cycle of an update.
 # Sign-off exits 0 on OPEN, where every miss is in signoff/pending.
 CI_OUT := build/ci
 ci:
@@ -169,6 +171,7 @@ ci:
 	signoff run signoff/prc_top_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/prc_top_eco
 	$(MAKE) equiv-eco early-eco
 	$(MAKE) bench-slave-reset
+	$(MAKE) bench-slice-reset
 
 .PHONY: ci
 
