@@ -195,6 +195,28 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
   after a change to the ECO top's SDC without `make synth-eco`, read the
   older netlist (22,408 cells against 22,521 in run 21; run 21's record
   gives the details).
+- The slice is tested at its own ports by its own testbench
+  (`tests/slice_reset/`, `make bench-slice-reset`), which drives one slice
+  as the top does and asserts `rst_n` at each cycle from an update's arrival
+  to three cycles past its `upd_done`, with nothing counted and with 1 to 6
+  hits counted at a stalled response port, for set clears and epoch changes.
+  After each reset it requires no `upd_done`, response, count or search
+  without a cause, one `upd_done` at the specified cycle for the next
+  update, and no unknown control output in the four-state simulator. It
+  passes with 8 and with 16 miss entries, and a copy whose done flag keeps
+  its value through a core reset (`tests/faults/slice_done_kept_by_reset.patch`)
+  fails it, in CI. Sign-off's bench passes with that fault, in Verilator
+  (CI) and in the four-state simulator (its twelve runs, tried once). At the
+  top's ports the fault would show only as an acknowledgement that comes
+  before a counted hit has left, at the first update that finds hits counted
+  in a slice after a core reset asserted in the cycle of that slice's
+  `upd_done` (worked out from the RTL, not simulated).
+  The testbench gives both sizes the same stimulus, with at most seven
+  lookups in flight, and uses one IPv4 range only. Hit latency, repeat
+  searches, marks, late lookups, the ready throttle and scan are left to
+  sign-off's bench. The reset value of the slice's count of hits still to
+  leave can't be seen at any output, because every update loads the count
+  before it is read, and a copy without that reset passes the testbench.
 - The views in `views/` are copies of build outputs. Sign-off's `rebuilt`
   check compares the Liberty files with each run's; the LEF, pin order and
   SDCs are compared by `make compare-pins` and `make check-views` only.
@@ -202,6 +224,8 @@ this machine, so DRC and LVS take it as a black box by its LEF pins.
 ## Using the repository
 
 The RTL is in `rtl/`, the testbench and its reference model in `tb/`, the
+AHB slave's and the slice's own testbenches, the planted faults and the cases
+of the project's own checks in `tests/`, the
 constraints by mode in `constraints/`, the layout flow in `flow/`, the
 sign-off configuration in `signoff/`, the protocol models in `model/` and the
 documents in `doc/` (specification, interface, floorplan, integration notes,
@@ -209,10 +233,11 @@ protocol models and the design review).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, the floorplan, scan and Vt checks, and the IR split, view and pin checks on their own cases |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through placement with the flow's checks, equivalence of the placed slice with the RTL, early sign-off of both levels, the floorplan, scan and Vt checks, the IR split, view and pin checks on their own cases, release 1.2's function checks, equivalence and early sign-off, and the AHB slave's and the slice's own testbenches |
 | `make bench` | every testbench run in Verilator |
 | `make bench-four-state` | every testbench run in the four-state simulator |
 | `make bench-slave-reset` | the AHB slave's own testbench, `hresetn` asserted at one edge in each of 600 copies, on release 1.2's slave (must pass) and release 1.0's (must fail) |
+| `make bench-slice-reset` | the slice's own testbench, `rst_n` asserted at each cycle of an update's life, with 8 and 16 miss entries (must pass) and on a copy with a planted fault (must fail) |
 | `make model` | the two protocol models (needs rumur; outside CI) |
 | `make synth-slice synth-top` | synthesis |
 | `make place-slice place-top` | floorplan, power grid, scan and placement |
