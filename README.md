@@ -78,7 +78,7 @@ crossing table shows `hresetn` reaching none of the request field
 flip-flops. Run 19 (`runs/19-record-1.2.rst`) built the same layouts and
 recorded the figures; run 20 was an earlier release run that the session
 limit stopped before the ECO tops' last checks. CI (`.ci/run`) passed on a
-clean clone of commit 20f1eaa, with an empty HOME, in 3,816 s.
+clean clone of commit 9c7c809, with an empty HOME, in 3,324 s.
 
 ## Targets and results
 
